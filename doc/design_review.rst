@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who worked concrete cases through it. A second review of the plan against
+the requirements followed. Each finding below was shown with a failing case,
+and each has its fix in the plan or the interface specification and a test or
+run that covers it. Runs named ``test=...`` are testbench runs (see the test
+plan); the others are flow checks.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - All signal pins of the macro are on its y = 0 edge, so with the plan's
+       labels the pins of all eight stacked macros faced the core edge or the
+       trunk channel; the read flop of M_LIVE bit 15 sat about 490 um away
+       (85 fF against the 64 fF pin limit).
+     - high
+     - north row and the row below the channel R0, the row above the channel
+       and the south row MX, CAP R0 over the obs band
+     - placed-design check (macro orientation and pin edge), layout picture
+   * - R2
+     - Port A and UPD port B are behind G_CAL, which was closed whenever
+       calibration was idle, and host writes were only allowed then: a write of
+       main bin 100 after reset returned good status and wrote nothing.
+     - high
+     - G_CAL's enable also takes the host table request; fixed status latency;
+       host table access refused while calibration runs
+     - ``test=lookup``, ``test=packets``
+   * - R3
+     - Feedback of record 0 returns after the block's 2N + 9 cycles plus the
+       outside loop, so lags 0 to 15 held only noise.
+     - high
+     - configured coarse delay C before the capture request
+     - ``test=cal_lag0``, ``test=cal_lag15``
+   * - R4
+     - 512 feedback samples at 16 lags need 527 + (T - 1) records, so at lag
+       15 the first samples read unwritten records.
+     - medium
+     - one fixed window of 490 samples for every lag and phase, with the
+       record index of each feedback index given in the specification
+     - ``test=cal_lag15``
+   * - R5
+     - The search found a delay of L + 1/2, but the update compared unfiltered
+       feedback with the record at lag L, and the tables converged to the
+       wrong curve.
+     - high
+     - the update filters the feedback at the winning phase before its CORDIC
+     - ``test=cal_half``
+   * - R6
+     - With the G_LOOKUP enable registered from S0, the first sample after a
+       receive slot was overwritten in S0 before V1 saw an edge.
+     - medium
+     - the G_LOOKUP enable flop takes ``up_rx_slot`` from the port
+     - ``test=rx_slot``
+   * - R7
+     - Sample *s* + 1 read the old UPD word in the cycle in which the write of
+       sample *s* landed, and overwrote its step.
+     - medium
+     - forwarding of in-flight and landing write data to a matching read
+     - ``test=cal_lag0`` (consecutive records on the same bins)
+   * - R8
+     - A ``rst_obs_n`` pulse mid-capture left the request high and the
+       acknowledge low, so the capture restarted late and the update took 512
+       wrong steps with good status; a ``rst_smp_n`` pulse let an old capture
+       pass as new.
+     - high
+     - reset state crosses as a synchronized level; request and acknowledge
+       carry a tag; abandon on request low; minimum reset length 8 cycles
+     - ``test=reset_smp``, ``test=reset_obs``, ``test=reset_both``
+   * - R9
+     - Packet cycles, ``up_valid`` gaps, a receive slot or an ``fb_valid`` gap
+       put records and feedback out of step with the single lag.
+     - high
+     - capture refused in a slot and abandoned on any gap, packet, slot or
+       feedback gap, each reported in ``FLAGS``
+     - ``test=cal_abort``, ``test=rx_slot``
+   * - R10
+     - Input (-32768, -32768) could not be folded in 16 bits, an envelope of
+       76,312 wrapped to a low bin, and bin 511 read the unwritten NEXT[511].
+     - medium
+     - 17-bit fold and envelope, saturation to bin 511 with fraction 0, 17x16
+       multiplier, slope forced to zero by a select
+     - ``test=lookup``, four-state reset simulation
+   * - R11
+     - An asynchronous reset assertion inside the write window could write
+       LIVE[*j*] and not NEXT[*j* - 1].
+     - medium
+     - every flop that drives a macro pin clears at one clock edge from the
+       synchronized reset
+     - ``test=reset_smp`` (reset in the cycle of a write, then lookup against
+       read-back)
+   * - R12
+     - Four parallel complex multiply-accumulates needed 7,800 to 10,400 cells
+       against 5,000 budgeted, 12 to 21% over the block's size.
+     - medium
+     - one complex multiply-accumulate, pairs in turn
+     - first synthesis, cell count by unit (run records)
+   * - R13
+     - The read margin left out the scan flop's 0.32 ns setup, and the macros'
+       input hold (1.0 to 1.4 ns at slow) was not budgeted.
+     - medium
+     - macro clocks planned 0.4 ns ahead of their input registers and no
+       later than their read flops; about 450 delay cells budgeted
+     - setup and hold at the macro pins after the clock tree, trunk plan
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A reset synchronizer that times only the release lets its output fall
+       asynchronously, so the clear could reach LIVE's write enable before an
+       edge and NEXT's after it; a gate's enable flop clearing at the gate's
+       closing edge could also clip a macro clock. Simulation clears every
+       flop together and timing analysis does not check the assertion.
+     - high
+     - the reset synchronizer has no asynchronous clear, so assertion and
+       release are both timed to every flop; gate enable flops reset to open
+     - ``test=reset_smp``, recovery and removal at sign-off
+   * - S2
+     - A status poll inside the record window leaves a cycle without sample;
+       whether the DAC drops or keeps the gap, the records near it no longer
+       pair with their feedback and both tables learn wrong steps.
+     - high
+     - any cycle without sample in the record window abandons the capture
+       (flag 4); the host starts it again
+     - ``test=cal_abort``
+   * - S3
+     - Adjacent phases 0xFFF0 and 0x0010 at fraction 64/128 interpolated to
+       0x8000 instead of 0x0000; a drive of 46,340 wrapped to -19,196; an
+       update of -3 on a gain of 2 gave 0xFFFF.
+     - high
+     - phase slope and phase error are 16-bit modulo differences, drive
+       saturates to 16 bits, updated gains clamp to 0 .. 65535
+     - ``test=lookup``, ``test=cal_lag0``
+   * - S4
+     - A 16-bit packet could not write a 32-bit bin: a gain packet overwrote
+       the phase and the next packet the gain; a refused read returned an
+       error code that is also a legal value.
+     - medium
+     - gain staging register written by ``TABLE_GAIN`` and used by
+       ``TABLE_WRITE``; separate gain and phase reads; ``up_status_error``
+     - ``test=packets``
+   * - S5
+     - A packet sent in the cycle after ``rst_smp_n`` rose met a port register
+       still held in reset and was lost without a status word.
+     - medium
+     - registered ``up_ready`` output, low until the port logic has left reset;
+       upstream sends only while it is high
+     - ``test=reset_smp``, ``test=reset_both``

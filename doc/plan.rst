@@ -1,0 +1,334 @@
+Pipit-DPD plan
+==============
+
+Pipit-DPD splits one transmit sample stream into main and peaking drive for a
+Doherty amplifier, and keeps its two split tables calibrated from the
+observation receiver. It is one flat hard block, ``pipit_dpd``, in IHP SG13G2,
+placed twice on the SoC (once per transmit chain). We harden it as a single
+level: about 33,000 cells and nine macros do not need a partition, and one
+level keeps flat timing, the clock trunk and the IR budget in one database.
+
+What is seen at the ports, the arithmetic and the reset behaviour are in the
+interface specification. This document gives the structure behind it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - unit
+     - clock
+     - work
+   * - ``pipit_input``
+     - control
+     - port registers (stage S0), packet split, ``up_ready``
+   * - ``pipit_cordic_vector``
+     - G_LOOKUP
+     - fold and N vectoring iterations, one a stage; envelope and angle
+   * - ``pipit_bin_map``
+     - G_LOOKUP
+     - 4975/4096 shift-and-add scaling, saturation, table address
+   * - ``pipit_table_path`` (x2)
+     - G_LOOKUP, G_CAL
+     - LIVE, NEXT and UPD copies of one path's table, three-copy write,
+       collision select, slopes
+   * - ``pipit_interp`` (x2)
+     - G_LOOKUP
+     - gain and phase between two bins
+   * - ``pipit_drive`` (x2)
+     - G_MAIN, G_PEAK
+     - 17x16 amplitude multiply, phase sum, rotator, saturation, output flops
+   * - ``pipit_cordic_rotate`` (x2)
+     - G_MAIN, G_PEAK
+     - N rotation iterations with quadrant restore
+   * - ``pipit_config``
+     - control
+     - packet decode, registers, gain staging, status words, sticky flags
+   * - ``pipit_cal_control``
+     - control, G_CAL
+     - calibration sequence, capture request, watchdog, results
+   * - ``pipit_capture_obs``
+     - clk_obs
+     - feedback capture into CAP, acknowledge
+   * - ``pipit_records``
+     - G_CAL
+     - REC_IQ and REC_POL
+   * - ``pipit_fd_filter``
+     - G_CAL
+     - eight-tap four-phase fractional-delay filter
+   * - ``pipit_correlator``
+     - G_CAL
+     - one complex multiply-accumulate, 64 passes, best pair
+   * - ``pipit_lms``
+     - G_CAL
+     - feedback CORDIC, errors, weighted read-modify-write with forwarding
+   * - ``pipit_clock_control``
+     - control
+     - four regional gates and their enable flops
+
+SRAMs (``pipit_sram``), clock gates (``pipit_clock_gate``), synchronizers
+(``pipit_sync``) and reset synchronizers (``pipit_reset_sync``) stay behind
+wrappers.
+
+Pipeline
+--------
+
+One sample per cycle, no stalls. The latency is 2N + 9 cycles for N CORDIC
+iterations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - stage
+     - cycles
+     - work
+   * - S0
+     - 1
+     - port registers
+   * - V1..VN
+     - N
+     - quadrant fold (17 bits) with iteration 0, then one iteration a stage
+   * - B
+     - 1
+     - bin and fraction; the LIVE and NEXT port B address is captured by the
+       macros at the end of B
+   * - R
+     - 1
+     - macro read, read registers at the macros, collision compare registered
+       beside them
+   * - X
+     - 1
+     - collision select after the read register, slopes (zero at bin 511)
+   * - I1, I2
+     - 2
+     - interpolation
+   * - A1, A2
+     - 2
+     - amplitude multiply, phase sum and quadrant pre-fold
+   * - T1..TN
+     - N
+     - rotator; quadrant restore in TN
+   * - O
+     - 1
+     - saturation and output flops at the east edge
+
+N is the parameter ``CORDIC_ITERATIONS``, accepted from 10 to 14. Each
+iteration costs roughly 1,000 cells over the four CORDICs, so N is the sizing
+parameter. It is set from the first synthesis to come nearest 33,000 cells
+(see the run records). At N = 14 the latency is 37 cycles, inside the
+38-cycle bound.
+
+Tables
+------
+
+Each path has three 512x32 two-port SRAMs (``RM_IHPSG13_2P_512x32_c2_bm_bist``,
+685.49 x 219.77 um). LIVE holds bin *a* at address *a*, NEXT holds bin *a* + 1
+at address *a*, and UPD holds bin *a* for the calibration's read-modify-write
+and for host reads. One lookup reads LIVE and NEXT at the same address and so
+gets both interpolation points.
+
+An update of bin *j* writes LIVE[*j*], NEXT[*j* - 1] and UPD[*j*] through port
+A in one cycle. Port A's MEN, WEN, address and data come straight from flops
+that all clear at one clock edge, so a reset cannot split a write. The lookup
+compares its address with the write's beside the read, registers the compare
+and the write word with the read data, and selects after the read register.
+NEXT[511] is never written, and the select at bin 511 keeps it out of the
+result. BIST inputs are tied off, ``A_DLY`` and ``B_DLY`` are tied to 1 as the
+datasheet requires, and the bit masks are all ones.
+
+Calibration
+-----------
+
+A calibration captures 512 records of the input (REC_IQ: I and Q; REC_POL:
+table index and angle) and 512 feedback samples (CAP, written on ``clk_obs``
+through port A and read on ``clk_smp`` through port B only after the
+acknowledge). It then searches 16 lags at four fractional phases with one
+complex multiply-accumulate (64 passes of 490 samples, about 31,400 cycles),
+and finally updates both tables by weighted read-modify-write on UPD. The
+capture request and acknowledge are four-phase with a one-bit tag, each
+domain's reset state crosses to the other as a synchronized level, and the
+``clk_smp`` side has a watchdog.
+
+The fractional-delay filter's coefficients are fixed. Its products are formed
+by shifts and additions, with subexpressions shared across phases, between
+mirrored taps (phase 3 is phase 1 reversed, phase 2 is symmetric) and within
+coefficients, as in "Area-Effective FIR Filter Design for Multiplier-less
+Implementation" (Lin, Yang and Jen), section 2.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 18 10 30
+
+   * - clock
+     - source
+     - functional
+     - shift
+     - domain
+   * - clk_smp
+     - transmit synthesizer divider, mid west edge
+     - 8.138 ns (122.88 MHz)
+     - 20 ns
+     - datapath, tables, calibration, control
+   * - clk_obs
+     - observation receiver PLL, south edge
+     - 8.138 ns, asynchronous
+     - 20 ns
+     - feedback capture only
+
+clk_smp enters at mid west and runs east on a Metal5 trunk in the mid-height
+channel. Four regional gates (``sg13g2_slgcp_1`` behind ``pipit_clock_gate``)
+hang off the trunk, and one ungated branch serves the control logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - gate
+     - region
+     - closes when
+   * - G_LOOKUP
+     - vectoring CORDIC, bin map, LIVE and NEXT port B, lookup pipelines,
+       interpolation
+     - receive slot and lookup pipeline empty
+   * - G_MAIN
+     - main drive and its output flops
+     - receive slot and main drive drained to zero
+   * - G_PEAK
+     - peak drive and its output flops
+     - receive slot and peak drive drained to zero
+   * - G_CAL
+     - records, filter, correlator, LMS, every port A, UPD and CAP port B
+     - calibration idle and no host table request
+   * - control
+     - port registers, configuration, status, gate enable flops,
+       synchronizers
+     - never
+
+Each enable is one flop on the control branch, beside its gate, with at most
+three gates between them. It is launched from a late leaf clock into the early
+trunk clock, and must close at both corners without an exception. The
+G_LOOKUP enable flop takes ``up_rx_slot`` straight from the port, because the
+gate is latch-based and opens one edge after its enable flop; taking the slot
+from S0 would lose the first sample after a slot. The enable flops reset to
+open, so the gated flops and macro pins see clock edges during reset.
+
+The DAC output flops need the earliest clock in the tree. From the DAC budget
+(8.138 - 5.3 - 0.25 = 2.59 ns for insertion delay, clock to output and the
+wire to the pin) their insertion delay must stay at about 1.7 ns at the slow
+corner. Other branches are held within 0.7 ns of them. Each macro clock is
+planned about 0.4 ns ahead of the registers that drive its inputs and no later
+than its read flops, which helps both the read path and the macros' input
+hold times (up to 1.4 ns at slow, 0.64 ns at fast). The trunk plan gives each
+gate's position and planned arrival.
+
+clk_obs is small, ungated and local to the south edge.
+
+Resets
+------
+
+``rst_smp_n`` and ``rst_obs_n`` each pass through a two-flop synchronizer that
+has no asynchronous clear, so both assertion and release land on a clock edge
+and the reset is timed to every flop like any other path. That keeps a reset
+from clearing one copy's write enable before an edge and another's after it.
+``scan_mode`` selects the port reset for test. Each domain passes its reset
+state to the other as a level through a two-flop synchronizer that resets to
+"peer in reset".
+
+Floorplan
+---------
+
+The core follows from the first synthesis: (standard-cell area + 9 x 150,650
+um2) / 0.52, as a 1.6:1 rectangle. The architecture's estimate was about 2,450
+x 1,530 um for 0.6 mm2 of cells; the run records give the figure from the
+synthesized netlist.
+
+Every signal pin of the macro is on its edge at y = 0, so in R0 the pins face
+south and in MX they face north. Macros are landscape, and their pin edges
+face the logic they serve.
+
+.. code-block:: text
+
+    north   +-----------+---------------+-----------------+------------+
+            |           | M_UPD   (R0)  | M_LIVE  (R0)    |            |
+            |  config   | main LMS      | main lookup     | main drive |-> dac_main_*
+            |  status   | REC_IQ  (MX)  | M_NEXT  (MX)    |            |
+    clk_smp>|  input    | ===== trunk and buses, mid-height channel ====|-> dac_valid
+     up_*   |  vector   | REC_POL (R0)  | P_NEXT  (R0)    |            |
+            |  CORDIC   | peak LMS      | peak lookup     | peak drive |-> dac_peak_*
+            |           | P_UPD   (MX)  | P_LIVE  (MX)    |            |
+            |  CAP (R0) |               |                 |            |
+    south   +--obs band-+---------------+-----------------+------------+
+               fb_*, clk_obs
+
+* LIVE and NEXT of a path face each other across their lookup band, so bit *i*
+  of both reads lands at the same x. The outer rows' pins face inward, never
+  the core edge. CAP sits over the obs band with its pins facing south.
+* Outer macros sit on the north and south core edges. Channels between macros
+  are at least 40 um, and the mid-height channel is at least 100 um and holds
+  the trunk buffers.
+* Drive units sit at the east edge with their output flops against the pins,
+  main in the north half and peak in the south half.
+* Signals use Metal1 to Metal5. The grid is Metal1 rails, Metal5 straps (which
+  also cross the macros' Metal4 supply pins) and TopMetal1 straps, which are
+  the block's supply pins for the chip's TopMetal2.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 16 60
+
+   * - prefix
+     - edge
+     - clock
+     - budget (functional)
+   * - ``up_``
+     - west
+     - clk_smp
+     - input and output 3.7 ns (45%), against the mean clock arrival
+   * - ``fb_``
+     - south
+     - clk_obs
+     - input 4.1 ns (50%), against the mean clock arrival
+   * - ``dac_``
+     - east
+     - clk_smp
+     - output and FIFO-status input 5.3 ns (65%), against the clock pin
+   * - ``scan_``
+     - north
+     - both
+     - 8.0 ns in shift
+
+Inputs are driven by ``sg13g2_buf_4``. Outputs see 10 fF (up, fb, scan) and
+25 fF (dac). The DAC retiming registers sit across the analog island, so the
+DAC budget counts from the clock at the block's pin.
+
+Budgets
+-------
+
+* SRAM read: clock to data out is 6.70 ns at slow, 7.03 ns with the 5% derate.
+  After 0.25 ns uncertainty and the scan flop's 0.32 ns setup, 0.53 ns is left
+  for wire and for the macro clock arriving later than the read flop's. The
+  read flop sits at the macro's pins.
+* SRAM inputs: hold times reach 1.4 ns at slow and 0.64 ns at fast. The early
+  macro clock covers most of it, and about 450 delay cells are budgeted for the
+  rest.
+* DAC outputs: 2.59 ns for insertion delay, clock to output and wire.
+* IR drop: 3% per rail for this block alone, fed where the chip's TopMetal2
+  crosses the TopMetal1 pins.
+
+Scan
+----
+
+Mux-D scan flops replace every flop. Chains never mix clocks: chains 0 to 6 on
+clk_smp and chain 7 on clk_obs, stitched by placement, with ports
+``scan_in[7:0]`` and ``scan_out[7:0]`` declared in the RTL. No chain ends on a
+synchronizer's first stage. Shift runs at 20 ns on both clocks with
+``scan_en`` at 1, which opens every gate.
