@@ -131,8 +131,8 @@ open.
 Sample path
 -----------
 
-A cycle carries a sample when ``up_ready``, ``up_valid`` and ``up_rx_slot`` are
-1 and ``up_packet`` is 0. Every other cycle carries no sample and enters the
+A cycle carries a sample when ``up_ready`` and ``up_valid`` are 1 and
+``up_packet`` and ``up_rx_slot`` are 0. Every other cycle carries no sample and enters the
 pipeline as I = Q = 0. The block never stalls: one sample per cycle is always
 accepted.
 
@@ -361,8 +361,12 @@ Requests on one resource
 * ``REG_WRITE`` to ``CAL_DELAY``, ``CAL_STEP`` or ``PEAK_START`` is refused
   with ``BUSY`` while a calibration runs, so a calibration works with the
   values that stood at its start.
-* A calibration that ends in the cycle of a ``CAL_START`` is still running for
-  that packet, which is refused with ``BUSY``.
+* A ``CAL_START`` (or any other packet refused while a calibration runs) is
+  refused with ``BUSY`` exactly when a ``REG_READ`` of ``CAL_STATE`` in the
+  same cycle would return busy.
+* ``CAL_START`` is also refused with ``PEER_RESET`` for the few cycles after a
+  capture in which the acknowledge is still returning to idle (at most 8
+  cycles after the capture ends).
 
 Registers
 ---------
@@ -482,9 +486,13 @@ its acknowledge with the request's one-bit tag, and the request and the
 acknowledge fall in turn.
 
 The capture is also abandoned when ``up_rx_slot`` is 1 in any cycle from *c* +
-1 until the acknowledge arrives (flag 5), when no acknowledge arrives within
-4,096 cycles of the request (flag 7), and when the ``clk_obs`` domain enters
-reset (flag 8). A reset of the ``clk_obs`` domain during the search or the
+1 until the acknowledge arrives (flag 5), when no acknowledge has arrived
+4,096 cycles after the request rose (flag 7, at edge *c* + 1 + C + 4096), and
+when the ``clk_obs`` domain enters reset (flag 8). A record-window cycle
+without sample because ``up_rx_slot`` is 1 sets flag 5 only. Where several
+causes meet in one cycle, each sets its flag. A ``clk_obs`` reset that is
+seen in the cycle in which the last update lands still abandons the
+calibration: the results are not updated and only flag 8 is set. A reset of the ``clk_obs`` domain during the search or the
 update also ends the calibration with flag 8. After any abandon the tables
 keep what they hold, ``CAL_RESULT`` keeps its last value and the block returns
 to idle.
@@ -615,7 +623,9 @@ synchronizer of two flops. The clock must run while its reset is low.
        in reset, abandons a calibration in progress (flag 8) and refuses
        ``CAL_START`` with ``PEER_RESET`` until the peer's release has crossed.
 
-Tables are never cleared, and a table write can never be cut in half: a
+Tables are undefined at power-up, and the drive of a sample whose bin, or
+whose next bin below 511, was never written is undefined. Tables are never
+cleared by a reset, and a table write can never be cut in half: a
 reset that asserts in the cycle of a write either lets the whole write land in
 all three copies or stops all of it, because every flop that drives a table
 pin clears at the same clock edge.
