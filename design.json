@@ -25,25 +25,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_smp", "period_ns": 8.138, "target_ns": 8.138},
-    {"port": "clk_obs", "period_ns": 8.138, "target_ns": 8.138}
+    {
+      "port": "clk_smp",
+      "period_ns": 8.138,
+      "target_ns": 8.138
+    },
+    {
+      "port": "clk_obs",
+      "period_ns": 8.138,
+      "target_ns": 8.138
+    }
   ],
-  "reset": {"port": "rst_smp_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_obs_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_smp_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_obs_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "pipit_dpd_tb",
-    "files": ["tb/pipit_dpd_tb.sv"],
+    "files": [
+      "tb/pipit_dpd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=cal_lag0",
+      "+test=cal_lag15",
+      "+test=cal_half",
+      "+test=packets",
+      "+test=lookup",
+      "+test=rx_slot",
+      "+test=cal_abort",
+      "+test=reset_smp +seed=1",
+      "+test=reset_smp +seed=4",
+      "+test=reset_obs +seed=2",
+      "+test=reset_both +seed=3"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/pipit_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_samples_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -314,7 +314,7 @@ The gain staging register resets to 0 and keeps its value after a
 ``TABLE_WRITE``, so one ``TABLE_GAIN`` serves any number of writes. Writing a
 whole word therefore takes a ``TABLE_GAIN`` and then a ``TABLE_WRITE``.
 ``TABLE_WRITE``, ``TABLE_READ_GAIN`` and ``TABLE_READ_PHASE`` are refused with
-``BUSY`` while a calibration runs (from the accepted ``CAL_START`` to its end
+``BUSY`` while a calibration runs; ``TABLE_GAIN`` is accepted then (from the accepted ``CAL_START`` to its end
 or abort). A ``REG_WRITE`` to a read-only or unknown register, and a
 ``REG_READ`` of an unknown one, are refused with ``BAD_REQUEST``.
 
@@ -348,7 +348,8 @@ Requests on one resource
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Packets are handled one per cycle in arrival order, so two packets never
-  meet. A ``REG_READ`` after a ``REG_WRITE`` of the same register returns the
+  meet. A ``REG_READ`` returns the register as it stands after every earlier
+  packet. A ``REG_READ`` after a ``REG_WRITE`` of the same register returns the
   new value, and a ``TABLE_READ_*`` after a ``TABLE_WRITE`` of the same bin
   returns the new word.
 * A ``TABLE_WRITE`` and the lookup of the same bin: see "Lookup of a bin that
@@ -495,7 +496,9 @@ seen in the cycle in which the last update lands still abandons the
 calibration: the results are not updated and only flag 8 is set. A reset of the ``clk_obs`` domain during the search or the
 update also ends the calibration with flag 8. After any abandon the tables
 keep what they hold, ``CAL_RESULT`` keeps its last value and the block returns
-to idle.
+to idle, with its flag set, at most 40 cycles after the cause. When the
+``clk_obs`` side drops a capture because the request fell, it sets no flag of
+its own, since the ``clk_smp`` side has already reported the cause.
 
 C covers the block's own 2N + 9 cycles and the outside loop, so that the
 remaining delay falls in the search range below.
@@ -640,5 +643,5 @@ capture handshake. ``up_ready`` rises at the third ``clk_smp`` edge after
 cycle with ``up_ready`` at 1. A transfer while ``up_ready`` is 0 is ignored
 and gets no status word. A ``CAL_START`` sent in the first cycles after
 ``rst_obs_n`` rises is either refused with ``PEER_RESET`` or accepted and
-completed normally; from the 8th ``clk_smp`` cycle after the release it is
-accepted.
+completed normally. From the 8th ``clk_smp`` cycle after the later of the
+two releases it is accepted.

@@ -1,6 +1,6 @@
 // Doherty drive splitter with split-table calibration for one transmit chain.
 module pipit_dpd #(
-  parameter int CORDIC_ITERATIONS = 12
+  parameter int CORDIC_ITERATIONS = 10
 ) (
   input  logic        clk_smp,
   input  logic        rst_smp_n,

@@ -1,0 +1,248 @@
+Pipit-DPD verification
+======================
+
+The block is checked at its ports only. The testbench ``tb/pipit_dpd_tb.sv``
+drives ``pipit_dpd`` as upstream, DAC and outside loop would, and compares
+every output cycle with the reference model ``model/pipit_model.py``, which
+implements the interface specification bit for bit. Neither was written from
+the RTL, and the bench has no hierarchical reference into ``dut``.
+
+Reference model
+---------------
+
+The model is plain Python 3 with the standard library. It covers:
+
+* the datapath: vectoring CORDIC, table index with saturation, interpolation
+  with the modulo phase slope, amplitude, rotator and drive saturation, for N
+  from 10 to 14
+* the tables with the write and lookup timing (a host write of cycle *c* lands
+  at edge *c* + 2, a sample of cycle *k* reads at edge *k* + N + 1)
+* packets, registers, status words five cycles after their packet, the error
+  precedence, the staging register and ``FLAGS`` clear-on-read
+* the start and record window of a calibration, and its abandon by a gap, a
+  packet or a receive slot
+* the calibration itself: fractional-delay filter, delay search over 16 lags
+  and four phases, LMS update with clamping and the peaking transition bin
+
+The model does not use the formula l = 2N + 3 + E - C. It builds the feedback
+from the drive of each clk_smp edge through the loop below and runs the
+search, so each case checks that formula as a side effect.
+
+``model/gen_cases.py`` writes every file under ``tests/cases`` from fixed
+seeds:
+
+.. code-block:: text
+
+   python3 model/gen_cases.py --out tests/cases
+
+It refuses a calibration case whose search does not find the intended lag and
+phase. The records of the large-signal cases include runs on the same bins,
+the same bins again after one to three records that update other bins, only
+the main path or nothing, and records whose gains clamp at 0 or 65,535; the
+generator checks that clamps and repeated bins occur in ``cal_lag0``.
+
+Testbench
+---------
+
+The bench measures the latency of a single sample after reset and takes N =
+(latency - 9) / 2, so it runs unchanged at any N. It then checks its own
+SystemVerilog copy of the datapath against ``datapath.txt`` for that N before
+any traffic. That copy predicts the drive of random traffic in the reset and
+calibration runs. The other expectations come from the model's vectors.
+
+One process at the falling edge of ``clk_smp`` checks the outputs of each
+cycle and then drives its inputs, so the bench has a single clock of its own
+and no race with the design. Every cycle is checked:
+
+* ``dac_valid`` and the four drive words against the sample of cycle
+  *k* - 2N - 9, or all zero when that cycle carried no sample
+* ``up_status_valid`` in exactly the cycle five after each accepted packet and
+  in no other, with ``up_status_error`` and the status word
+* in reset, ``up_ready``, ``up_status_valid`` and ``dac_valid`` at 0 from the
+  second edge after the fall, and ``up_ready`` rising at the third edge after
+  the release
+
+The drive of a sample is not checked while its table words are unknown: after
+a reset that may have cut a host write (until the bin is read back), and from
+600 cycles after ``CAL_START`` until the calibration has ended, because the
+cycle of each LMS write is not specified. ``dac_valid`` is checked throughout.
+
+A calibration is followed by polling ``CAL_STATE`` every 150 cycles, with a
+receive slot of one to four cycles between polls, until it shows the update
+(0x0007). From then on the bench reads, in every cycle, the gain of the last
+bin that the update writes on the main path and on the peaking path in turn,
+every eighth read inside a receive slot. Each read must be refused with
+``BUSY`` until one returns the final gain, so that the end of ``BUSY`` is
+checked against the last write to the cycle.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+``clk_smp`` runs at ``+period_ns``. ``clk_obs`` has the same period and a
+fixed phase lag of 3.1 ns, or with ``+seed`` other than 1 a lag drawn between
+1.2 and 6.7 ns. The bench can hold ``clk_obs`` low to withhold the
+acknowledge. Resets are asserted and released at arbitrary points of a cycle,
+never within 0.5 ns of a ``clk_smp`` edge, and last 8 cycles (the minimum) or
+up to 28.
+
+Outside loop
+~~~~~~~~~~~~
+
+The loop model is the same in bench and model. For the drive registered at
+``clk_smp`` edge *k*:
+
+.. code-block:: text
+
+   F(k) = ((dac_main_i + dac_peak_i) >>> 1, (dac_main_q + dac_peak_q) >>> 1)
+
+The value sampled at ``clk_obs`` edge *k* + E (the first ``clk_obs`` edge after
+``clk_smp`` edge *k* is edge *k*) is F(*k*), optionally rotated by a quarter
+turn per step as (I, Q) to (-Q, I) in 16 bits. The half-sample loop returns
+((F(*k*) + F(*k* - 1)) >>> 1) per part. ``fb_valid`` is 1 except where a run
+drops it.
+
+Runs
+----
+
+Each run starts with both resets, measures the latency and checks the
+bench's reference. All twelve take about 3 s together at N = 12
+(about 500,000 cycles).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - run
+     - checks
+     - covers
+   * - ``+test=workload``
+     - sample every cycle for 20,000 cycles with a calibration in the
+       background (loop delay 3, 180 degree turn); drive before and after the
+       calibration, ``CAL_RESULT``, ``CAL_PEAK``, ``CAL_COUNT``, ``FLAGS``;
+       prints ``FIGURE samples_per_kcycle`` and ``FIGURE latency_cycles``
+     - throughput, latency, power activity
+   * - ``+test=cal_lag0``
+     - calibration with residual lag 0; gains that clamp at 0 and 65,535;
+       records on the same bins back to back; every table word read back;
+       drive after the update
+     - R3, R7, S3 (case 3)
+   * - ``+test=cal_lag15``
+     - calibration with residual lag 15 and a quarter turn in the loop;
+       window pairing at the largest lag; read-back
+     - R3, R4
+   * - ``+test=cal_half``
+     - loop delay of 1.5 samples; the search gives phase 2 and the update
+       matches the model; read-back
+     - R5
+   * - ``+test=packets``
+     - every opcode and register, masks, read-only and unknown registers,
+       unknown opcodes, error precedence, status five cycles after back to
+       back packets, staging register with 16-bit packet pairs and half-word
+       reads, ``up_status_error``, ``FLAGS`` with FIFO events in the cycle of
+       the read and the one before, refusals in and after the record window
+       and during the search, ``PEER_RESET`` and ``RX_SLOT`` precedence while
+       ``clk_obs`` is in reset, flag 8
+     - R2, S4 (case 4)
+   * - ``+test=lookup``
+     - every bin of both paths written while idle and looked up in traffic;
+       samples of cycles *c* - N, *c* + 1 - N and *c* + 2 - N around a write
+       of cycle *c*, on the written bin and the bin below, both paths, bins 0,
+       1, 200, 300, 510, 511; full scale including I = Q = -32768; bins 510
+       and 511 at several fractions; phase pairs across 0x0000 and 0x8000;
+       gain slopes of -65,535 and 65,535; drive saturation
+     - R2, R10, S3 (case 3)
+   * - ``+test=rx_slot``
+     - slots of 1, 2, 3, 5, 40, 60 and 70 cycles; a sample in the cycle in
+       which the slot falls, on both paths; a single sample just before a
+       slot; packets and a table write inside a slot; ``CAL_START`` refused
+       with ``RX_SLOT``; a slot after the record window abandons the capture
+       (flag 5)
+     - R6, R9
+   * - ``+test=cal_abort``
+     - a gap and a packet in the record window (flag 4, the packet still
+       answered); ``fb_valid`` low before the capture window (no effect) and
+       inside it (flag 6); ``clk_obs`` held (flag 7 after 4,096 cycles);
+       ``CAL_RESULT`` and ``CAL_COUNT`` unchanged, every table word read back
+       unchanged, then a whole calibration with samples below 1,500 and
+       peaking updates from bin 0
+     - R9, S2 (case 2)
+   * - ``+test=reset_smp +seed=1``, ``+test=reset_smp +seed=4``
+     - ``rst_smp_n`` alone in random traffic at 8 cycles and longer; a packet
+       in the first cycle with ``up_ready`` high after each reset, and
+       ignored transfers before it; reset in the cycles of a host write, then
+       the read-back must be the old or the new word and the lookups of that
+       bin and the bin below must match it; reset in each handshake phase
+       (before the request, waiting for the acknowledge, in every cycle from
+       508 to 530 after ``CAL_START`` around the acknowledge and the fall of
+       the request, in the search); ``CAL_START`` in the first cycle with
+       ``up_ready`` high after a reset in mid-capture, completed against the
+       model; reset during the update, then every word read back and the
+       lookups checked against it
+     - R8, R11, S1 (case 1), S5 (case 5)
+   * - ``+test=reset_obs +seed=2``
+     - ``rst_obs_n`` alone with and without a calibration (traffic unchanged,
+       flag 8 only when one ran, ``PEER_RESET`` while in reset); in the same
+       handshake phases as above and in the search; ``CAL_START`` in the first cycle
+       after the release, refused or completed against the model
+     - R8
+   * - ``+test=reset_both +seed=3``
+     - both resets from random activity, in random order, at 8 cycles and
+       longer; in each handshake phase (every third cycle around the
+       acknowledge); ``CAL_START`` in the first cycle after both releases,
+       completed against the model
+     - R8, S5 (case 5)
+
+R1, R12 and R13 are layout and synthesis findings. The placed-design check
+covers R1, the cell count of the first synthesis covers R12, and setup and
+hold at the macro pins after clock tree synthesis cover R13.
+
+Vectors
+-------
+
+``tests/cases/nN/`` holds one set for each N from 10 to 14. Every file begins
+with a comment line naming its generator. Hex numbers are 16 or 32 bits, two's
+complement where signed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - file
+     - contents
+   * - ``datapath.txt``
+     - count, then per line: I, Q, main L and U words, peak L and U words,
+       and the four drive words
+   * - ``packets.txt``, ``lookup.txt``, ``rx_slot.txt``
+     - count, then one line per cycle: control (bit 0 ``up_valid``, bit 1
+       ``up_packet``, bit 2 ``up_rx_slot``), ``dac_fifo_status``, ``up_i``,
+       ``up_q``, status check (0 none, 1 word, 2 presence only), error flag,
+       status word, ``dac_valid`` and the four drive words expected in that
+       cycle
+   * - ``cal_lag0.hex``, ``cal_lag15.hex``, ``cal_half.hex``, ``workload.hex``,
+       ``cal_small.hex``, ``reset_start.hex``
+     - ``$readmemh`` image: parameters at 0x000 (N, ``CAL_DELAY``, E, half
+       sample, quarter turns, ``CAL_STEP``, ``PEAK_START``, samples before
+       ``CAL_START``, ``CAL_RESULT``, ``CAL_PEAK``, 512, the last bin written
+       on the main path and on the peaking path plus 512), both tables before
+       the calibration at 0x010 and 0x210, both after it at 0x410 and 0x610,
+       and the samples from 0x810
+   * - ``reset_start.hex``
+     - a case with the reset values of the registers and no sample before
+       ``CAL_START``, so that it can start in the first cycle after a reset
+
+What is not checked
+-------------------
+
+* Unknown (X) outputs: Verilator has two states, so the bench's check for X
+  after reset only has force in a four-state simulator. The four-state reset
+  simulation covers it.
+* The cycle of each LMS write, and the drive while the update runs.
+* The length of the delay search; the bench polls ``CAL_STATE`` every few
+  hundred cycles.
+* The exact cycle from which an abandoned capture stops refusing packets with
+  ``BUSY``, and from which ``FLAGS`` shows flags 4 to 9. The bench reads them
+  at least 40 cycles later.
+* A receive slot inside the record window, where the specification does not
+  say whether flag 4 is set besides flag 5.
+* Scan, which the scan shift simulation covers.
+* ``clk_obs`` at a period other than that of ``clk_smp``.
