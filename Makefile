@@ -3,7 +3,7 @@ SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
 
-.PHONY: all cases bench function early ci signoff clean
+.PHONY: all cases bench function fourstate early ci signoff clean
 
 all: function flow-place
 
@@ -18,6 +18,10 @@ bench:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
+# FOUR-STATE RESET SIMULATION (Icarus)
+fourstate:
+	scripts/fourstate.sh
+
 # CONSTRAINTS AND TAPS ON THE PLACED DATABASE
 early:
 	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
@@ -25,6 +29,7 @@ early:
 # CI: function with mutants, flow through global placement with its checks, early sign-off
 ci:
 	$(MAKE) function
+	$(MAKE) fourstate
 	$(MAKE) flow-ci NUM_CORES=8
 	signoff run $(CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
