@@ -39,7 +39,22 @@ It refuses a calibration case whose search does not find the intended lag and
 phase. The records of the large-signal cases include runs on the same bins,
 the same bins again after one to three records that update other bins, only
 the main path or nothing, and records whose gains clamp at 0 or 65,535; the
-generator checks that clamps and repeated bins occur in ``cal_lag0``.
+generator checks that clamps and repeated bins occur in ``cal_lag0``. They also
+hold a record on bin *c* at fraction 0, whose second update is skipped,
+followed by a record on other bins and then one on bin *c* + 1 that the
+peaking path updates. The generator checks that this occurs in ``cal_lag0``,
+``cal_lag15`` and ``cal_half``.
+
+``cal_constant`` holds one input, (16a + 8, 0) with *a* odd, for every sample.
+The main words of its bin and the next are set so that the loop returns
+(8192 + d, 8192 + e) with d and e below 32, and the peaking gain there is 0.
+Every term of the search is then (256a, -256a), so all 64 pairs tie and the
+first must win. The imaginary terms are odd multiples of 256, so bit 8 of the
+imaginary sum changes with every term. The generator picks *a* so that the
+winning magnitude lies at least 5,632 from a multiple of 2^17. An inverted bit
+8 in the accumulator then moves the sum by 490 x 256 = 125,440, which changes
+``CAL_PEAK``. Its ``CAL_DELAY`` is 2N + 6 + E (l = -3), so feedback 0 to 511
+carry records 0 to 511 and no pair reads the cycle of ``CAL_START``.
 
 Testbench
 ---------
@@ -105,8 +120,8 @@ Runs
 ----
 
 Each run starts with both resets, measures the latency and checks the
-bench's reference. All twelve take about 3 s together at N = 12
-(about 500,000 cycles).
+bench's reference. All twelve take about 3.5 s together at N = 10
+(about 540,000 cycles).
 
 .. list-table::
    :header-rows: 1
@@ -132,8 +147,10 @@ bench's reference. All twelve take about 3 s together at N = 12
      - R3, R4
    * - ``+test=cal_half``
      - loop delay of 1.5 samples; the search gives phase 2 and the update
-       matches the model; read-back
-     - R5
+       matches the model; read-back. Then ``cal_constant``: all pairs tie,
+       ``CAL_RESULT`` shows lag 0 and phase 0, ``CAL_PEAK`` exact, 490
+       updates of the same two bins, read-back
+     - R5, R7
    * - ``+test=packets``
      - every opcode and register, masks, read-only and unknown registers,
        unknown opcodes, error precedence, status five cycles after back to
@@ -219,7 +236,7 @@ complement where signed.
        status word, ``dac_valid`` and the four drive words expected in that
        cycle
    * - ``cal_lag0.hex``, ``cal_lag15.hex``, ``cal_half.hex``, ``workload.hex``,
-       ``cal_small.hex``, ``reset_start.hex``
+       ``cal_small.hex``, ``cal_constant.hex``, ``reset_start.hex``
      - ``$readmemh`` image: parameters at 0x000 (N, ``CAL_DELAY``, E, half
        sample, quarter turns, ``CAL_STEP``, ``PEAK_START``, samples before
        ``CAL_START``, ``CAL_RESULT``, ``CAL_PEAK``, 512, the last bin written
@@ -229,6 +246,87 @@ complement where signed.
    * - ``reset_start.hex``
      - a case with the reset values of the registers and no sample before
        ``CAL_START``, so that it can start in the first cycle after a reset
+
+Mutants
+-------
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 more in
+control logic. The runs above catch 23 of the 30 and 17 of the 20, and the
+check replaced two control mutants that it proved equivalent. The bar for the
+first draw is 26 of 30, so that item stays open. The check's proof did not
+settle the survivors below as equivalent, and we found no input sequence that
+the specification allows in which any of them changes a port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - mutant
+     - change
+     - why no port-level test reaches it
+   * - 1
+     - G_PEAK enable flop without reset
+     - The flop is loaded at every edge while the reset is low, because the
+       clock runs then. It differs from the design only inside a reset with
+       ``up_rx_slot`` high, where it closes G_PEAK, and every flop behind
+       that gate clears from the reset without a clock edge.
+   * - 16
+     - G_PEAK enable stuck at 1
+     - The gate closes only when the peaking drive has drained to zero, so an
+       open gate loads the same zeros. It costs power and nothing else.
+   * - 29
+     - lookup drain count never below 16
+     - G_LOOKUP, G_MAIN and G_PEAK stay open through every receive slot. As
+       for mutant 16, the pipelines only load zeros there.
+   * - 12
+     - REC_POL write-enable flop without reset
+     - A reset in the record window can make one more write into REC_POL at
+       the first edge of the reset. A calibration writes all 512 records
+       before it reads any, and a reset ends the one that was running, so
+       that word is never read.
+   * - 17
+     - bin map sample flags without reset
+     - G_LOOKUP is open in reset and the clock runs, so zeros fill the five
+       stages within the 8 cycles of the shortest legal reset. Only a reset
+       shorter than the specified minimum would leave a stale flag to reach
+       ``dac_valid``.
+   * - 24
+     - pass generator step count without reset
+     - The count is replaced by zero at the start of every pass, before a
+       read uses it. While idle it moves only the CAP address and the first and
+       last tags, which are ignored without a read.
+   * - 23
+     - ``capturing`` also true in the update
+     - During the update the record counter has stopped at 1,023, because
+       the search alone takes about 32,000 cycles. The record window, the
+       record writes and the request therefore stay off. The acknowledge
+       flag stays set from the capture to the next accepted ``CAL_START``,
+       so a receive slot cannot abandon the update either.
+   * - 102
+     - peaking rotator sample flag stuck at 1 (control draw)
+     - The peaking drive's own sample flags only hold G_PEAK open.
+       ``dac_valid`` comes from the main drive.
+   * - 105
+     - ``busy_tail`` stuck at 0, so G_CAL closes one edge earlier after a
+       calibration (control draw)
+     - The last update has landed by then, and G_CAL still gets the first
+       edge after the calibration. What the second edge would clear in the
+       update pipeline is used only in an update, and the capture and search
+       of the next calibration clear it first.
+   * - 107
+     - ``clk_obs`` acknowledge flop without reset (control draw)
+     - After ``rst_obs_n`` falls the acknowledge drops one ``clk_obs`` edge
+       later than in the design. By then the ``clk_smp`` side sees its peer
+       in reset, which abandons a calibration in both, and the acknowledge
+       is low long before the peer's release crosses.
+
+Two survivors of earlier runs are now caught. Mutant 0 (forwarding of a
+peaking write that landed three steps earlier, flag stuck at 1) took the
+word of a step that wrote nothing. The pattern of records described under the
+reference model catches it in ``cal_lag0``, ``cal_lag15`` and ``cal_half``.
+Mutant 9 (bit 8 of the imaginary sum inverted) shifted the sum by less than
+one step of ``CAL_PEAK`` in random cases. ``cal_constant`` catches it, with
+``CAL_PEAK`` one above the model's.
 
 What is not checked
 -------------------
@@ -242,7 +340,6 @@ What is not checked
 * The exact cycle from which an abandoned capture stops refusing packets with
   ``BUSY``, and from which ``FLAGS`` shows flags 4 to 9. The bench reads them
   at least 40 cycles later.
-* A receive slot inside the record window, where the specification does not
-  say whether flag 4 is set besides flag 5.
+* A receive slot inside the record window, which sets flag 5 alone.
 * Scan, which the scan shift simulation covers.
 * ``clk_obs`` at a period other than that of ``clk_smp``.

@@ -37,6 +37,21 @@ def input_for_index(target, angle, iterations):
     return best[1], best[2]
 
 
+def index_reachable(target):
+    """Whether some envelope gives this table index; 4975/4096 skips about one in six."""
+    envelope = -(-target * 4096 // 4975)
+    return (envelope * 4975) >> 12 == target
+
+
+def exact_input(target, rng, iterations):
+    """Input whose table index is exactly `target`, at a random angle."""
+    for _ in range(400):
+        i, q = input_for_index(target, rng.uniform(0, 2 * math.pi), iterations)
+        if model.analyse(i, q, iterations)[2] == target:
+            return i, q
+    raise SystemExit("no input with table index 0x%04x at N=%d" % (target, iterations))
+
+
 def random_sample(rng, top=30000):
     radius = rng.uniform(0, top)
     angle = rng.uniform(0, 2 * math.pi)
@@ -420,6 +435,9 @@ CALIBRATIONS = {
     "workload": (3, 5, False, 2, 0x33, 0x140, 64, 14),
     "reset_start": (2, None, False, 0, 0x22, 0x100, 0, 15),
     "cal_small": (4, 10, False, 3, 0x11, 0x000, 64, 16),
+    # Feedback 0 to 511 return records 0 to 511 (lag -3), so no feedback index that the
+    # search reads carries the CAL_START cycle
+    "cal_constant": (2, -3, False, 0, 0x22, 0x100, 64, 17),
 }
 CAL_DELAY_RESET = 0x18
 
@@ -473,27 +491,95 @@ def calibration_samples(rng, iterations, count, top=32000):
             target = rng.randint(0, 511 * 128)
             for _ in range(rng.randint(3, 8)):
                 samples.append(input_for_index(target, rng.uniform(0, 2 * math.pi), iterations))
-        elif choice < 0.11:
+        elif choice < 0.10:
+            # Bin c + 1 two records after a record on bin c at fraction 0, whose second
+            # update is skipped, with a record on other bins between them
+            target = rng.randint(330, 470)
+            while not index_reachable(target * 128):
+                target += 1
+            samples.append(exact_input(target * 128, rng, iterations))
+            other = (target - rng.randint(20, 60)) * 128 + rng.randint(1, 127)
+            samples.append(input_for_index(other, rng.uniform(0, 2 * math.pi), iterations))
+            samples.append(input_for_index((target + 1) * 128 + rng.randint(0, 127),
+                                           rng.uniform(0, 2 * math.pi), iterations))
+        elif choice < 0.13:
             for _ in range(3):
                 samples.append(input_for_index(300 * 128 + 6, rng.uniform(0, 2 * math.pi),
                                                iterations))
-        elif choice < 0.13:
+        elif choice < 0.15:
             samples.append(input_for_index(400 * 128 + 64, rng.uniform(0, 2 * math.pi),
                                            iterations))
-        elif choice < 0.14:
-            samples.append((0, 0))
         elif choice < 0.16:
+            samples.append((0, 0))
+        elif choice < 0.18:
             samples.append((rng.choice((-32768, 32767)), rng.choice((-32768, 32767))))
         else:
             samples.append(random_sample(rng, 32000))
     return samples[:count]
 
 
+def constant_samples(rng, iterations, count, main, peak):
+    """One input for every sample, with the words of its bins, so that every pair ties.
+
+    The input is (16a + 8, 0) with a odd and the loop returns (8192 + d, 8192 + e) with d
+    and e below 32, so each term of the search is (256a, -256a). The imaginary terms are
+    odd multiples of 256, which flips bit 8 of the running sum at every term, and the
+    magnitude 490 x 512a stays at least 5,632 from a multiple of 2^17, so that an error
+    of 490 x 256 in the sum moves CAL_PEAK.
+    """
+    first = rng.randint(550, 650) * 2 + 1
+    for a in range(first, first + 200, 2):
+        if not 5632 <= (model.WINDOW * 512 * a) % (1 << 17) < 125440:
+            continue
+        value_i = 16 * a + 8
+        envelope, angle = model.cordic_vector(value_i, 0, iterations)
+        bin_number = model.table_index(envelope) >> 7
+        for amplitude in range(13900, 14300):
+            gain = -(-(amplitude << 17) // envelope)
+            if (envelope * gain) >> 17 != amplitude or gain > 0xFFFF:
+                continue
+            for phase in range(0x1F00, 0x2100):
+                drive_i, drive_q = model.cordic_rotate(amplitude, angle + phase, iterations)
+                if 16384 <= drive_i <= 16447 and 16384 <= drive_q <= 16447:
+                    for target in (bin_number, bin_number + 1):
+                        main[target] = word(gain, phase)
+                        peak[target] = word(0, rng.randint(0, 0xFFFF))
+                    return [(value_i, 0)] * count
+    raise SystemExit("no constant input found at N=%d" % iterations)
+
+
+def skipped_peak_forwards(records, peak_start, iterations):
+    """Records on a bin c whose update of bin c + 1 is skipped on the peaking path, two
+    records before one whose first peaking update is bin c + 1, with none between."""
+    found = 0
+    fields = []
+    for record_i, record_q in records[:model.WINDOW]:
+        index = model.analyse(record_i, record_q, iterations)[2]
+        fields.append((record_i != 0 or record_q != 0, index >> 7, index & 0x7F))
+    for n in range(model.WINDOW - 2):
+        used, bin_number, fraction = fields[n]
+        between_used, between_bin, between_fraction = fields[n + 1]
+        later_used, later_bin, _ = fields[n + 2]
+        if not used or bin_number == 511 or (fraction and bin_number >= peak_start):
+            continue
+        if not later_used or later_bin != bin_number + 1 or later_bin < peak_start:
+            continue
+        if between_used and between_bin >= peak_start and (
+                between_bin == later_bin or (between_bin == bin_number and between_fraction)):
+            continue
+        found += 1
+    return found
+
+
 def calibration_case(name, iterations):
     loop_delay, lag, half, quarters, cal_step, peak_start, pre, seed = CALIBRATIONS[name]
     rng = random.Random(seed * 100 + iterations)
     main, peak = calibration_tables(rng)
-    samples = calibration_samples(rng, iterations, pre + 512, 1500 if name == "cal_small" else 32000)
+    if name == "cal_constant":
+        samples = constant_samples(rng, iterations, pre + 512, main, peak)
+    else:
+        samples = calibration_samples(rng, iterations, pre + 512,
+                                      1500 if name == "cal_small" else 32000)
     start = pre
     inputs = {}
     for index, value in enumerate(samples[:pre]):
@@ -508,14 +594,31 @@ def calibration_case(name, iterations):
     final_main = list(main)
     final_peak = list(peak)
     counts = {}
-    result, cal_peak, _, _ = model.closed_loop_calibration(
+    result, cal_peak, records, feedback = model.closed_loop_calibration(
         inputs, start, final_main, final_peak, iterations, cal_delay, loop_delay, half, quarters,
         cal_step, peak_start, counts)
     expected_phase = 2 if half else 0
+    if name == "cal_constant":
+        # Every pair ties, so the first one wins
+        lag = 0
+        magnitude = model.delay_search(records, feedback)[2]
+        if not 5632 <= magnitude % (1 << 17) < 125440:
+            raise SystemExit("%s N=%d: magnitude %d too near a step of CAL_PEAK" % (
+                name, iterations, magnitude))
+        for n in range(model.WINDOW):
+            value_i, value_q = model.fractional_filter(feedback, 0, n)
+            record_i, record_q = records[n]
+            imaginary = (record_q >> 4) * (value_i >> 5) - (record_i >> 4) * (value_q >> 5)
+            if imaginary % 512 != 256:
+                raise SystemExit("%s N=%d: imaginary term %d" % (name, iterations, imaginary))
     if result != (0x8000 | (expected_phase << 4) | lag):
         raise SystemExit("%s N=%d: search gave 0x%04x" % (name, iterations, result))
     if name == "cal_lag0" and (counts.get("clamped", 0) == 0 or counts.get("repeated", 0) == 0):
         raise SystemExit("%s N=%d: no clamped or repeated update %s" % (name, iterations, counts))
+    counts["skipped peak forwards"] = skipped_peak_forwards(records, peak_start, iterations)
+    if name in ("cal_lag0", "cal_lag15", "cal_half") and counts["skipped peak forwards"] == 0:
+        raise SystemExit("%s N=%d: no peaking update after a skipped one on its bin" % (
+            name, iterations))
 
     # Bins of the last update of each path, for a read as the update ends
     last = {}

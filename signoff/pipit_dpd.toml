@@ -1,6 +1,11 @@
 include = "signoff/pipit_dpd.limits.toml"
 design = "design.json"
 
+# The specification plans about 33,000 cells; the locked "cells" reads 66,000, so the size bar is
+# tightened to 1.5 x 33,000 = 49,500 synthesized cells
+[limits]
+size_ratio = 0.75
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/pipit_dpd/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/pipit_dpd/base/6_final.odb"

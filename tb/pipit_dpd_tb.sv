@@ -1375,6 +1375,12 @@ module pipit_dpd_tb;
     run_case(name, 1'b1);
   endtask
 
+  // A constant input ties every lag and phase, so the first pair must win
+  task automatic test_half_and_constant();
+    run_case("cal_half", 1'b1);
+    run_case("cal_constant", 1'b1);
+  endtask
+
   // Packet protocol, then refusals while a calibration runs and while clk_obs is in reset
   task automatic test_packets();
     int start;
@@ -1963,7 +1969,7 @@ module pipit_dpd_tb;
       "workload": test_workload();
       "cal_lag0": test_calibration("cal_lag0");
       "cal_lag15": test_calibration("cal_lag15");
-      "cal_half": test_calibration("cal_half");
+      "cal_half": test_half_and_constant();
       "packets": test_packets();
       "lookup": test_stream("lookup");
       "rx_slot": test_stream("rx_slot");

@@ -1,0 +1,57 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PYTHON_EXE ?= python3
+
+# DESIGN
+export DESIGN_NAME = pipit_dpd
+export DESIGN_NICKNAME = pipit_dpd
+export PLATFORM = ihp-sg13g2
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export PIPIT_FLOW = 1
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow
+
+# MACROS AND CORNERS
+SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+# The ABC area script maps for delay on this kit; its buffers are removed before the floorplan
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8138
+export POST_SYNTH_TCL = $(FLOW_SCRIPTS)/synth_count.tcl
+
+# FLOORPLAN
+export CORE_UTILIZATION_TARGET = 0.52
+export CORE_ASPECT = 1.6
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_post.tcl
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PRE_PDN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# PLACEMENT
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_pre.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre.tcl

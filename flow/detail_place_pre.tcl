@@ -1,0 +1,3 @@
+# SUPPLIES
+# Cells that repair_design added since global placement join the supply nets before legalization
+global_connect

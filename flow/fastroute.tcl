@@ -1,0 +1,3 @@
+# PLACEMENT-TIME ROUTING ESTIMATE
+set_global_routing_layer_adjustment Metal2-Metal5 0.3
+set_routing_layers -signal Metal2-Metal5

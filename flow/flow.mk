@@ -1,0 +1,53 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+WORK_HOME ?= $(PROJECT_DIR)/build/flow
+NUM_CORES ?= 4
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
+RESULTS = $(WORK_HOME)/results/ihp-sg13g2/pipit_dpd/base
+LOGS = $(WORK_HOME)/logs/ihp-sg13g2/pipit_dpd/base
+
+.PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-check flow-ci flow-timing flow-clean
+
+# STAGES
+flow-synth:
+	$(ORFS) synth
+
+flow-floorplan: flow-synth
+	$(ORFS) floorplan
+
+flow-global-place: flow-floorplan
+	$(ORFS) 3_3_place_gp
+
+flow-place: flow-global-place
+	$(ORFS) place
+
+# One step again from the database that the step before it saved, e.g. make flow-redo-3_3_place_gp
+flow-redo-%:
+	$(ORFS) do-$*
+
+# CHECKS
+# CHECK_DB names the placed database; the global placement's by default
+CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb
+
+flow-check:
+	CHECK_DB=$(CHECK_DB) FLOW_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+		openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(PROJECT_DIR)/scripts/check_placed.tcl
+
+# Worst paths of the placed design at the slow corner, with placement parasitics
+TIMING_DB ?= $(RESULTS)/3_place.odb
+SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+flow-timing:
+	SLOW_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)" \
+		TIMING_DB=$(TIMING_DB) TIMING_SDC=$(PROJECT_DIR)/constraints/func.sdc FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(PROJECT_DIR)/flow/report_slow.tcl \
+		| tee $(WORK_HOME)/reports/timing_slow.txt
+
+# CI: synthesis through global placement, then the floorplan and scan check
+flow-ci: flow-global-place
+	$(MAKE) -f $(PROJECT_DIR)/flow/flow.mk flow-check
+
+flow-clean:
+	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects
