@@ -1,0 +1,45 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner (1.08 V, 125 C) with 5% derates and
+0.25 ns setup uncertainty, ideal clocks before the clock tree. Area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - synthesis-1
+     - 66c50c7
+     - synthesis, N = 10 and N = 12
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 611,556 (N = 10), 659,727 (N = 12)
+   * - function-1
+     - 5be9e7b
+     - bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - placement-1
+     - 5be9e7b
+     - detailed placement
+     - +0.03
+     - 0.00
+     - -0.59 (SRAM A_DIN, before the tree)
+     - 0.099 (global placement density)
+     - not run
+     - 726,371 after global placement
