@@ -229,7 +229,7 @@ module pipit_cal_control #(
   logic [8:0] step_now;
   logic [5:0] pass_now;
   logic       odd_now;
-  logic       issue;
+  logic       launch;
   logic       pass_last;
   logic [3:0] lag_now;
   logic [1:0] phase_now;
@@ -239,7 +239,7 @@ module pipit_cal_control #(
   assign step_now = pass_begin ? 9'd0 : generate_step;
   assign pass_now = pass_begin ? 6'd0 : generate_pass;
   assign odd_now = !pass_begin && generate_odd;
-  assign issue = (searching || updating) && running_now && !(updating && odd_now);
+  assign launch = (searching || updating) && running_now && !(updating && odd_now);
   assign pass_last = (step_now == 9'(READS - 1));
   assign lag_now = searching ? pass_now[5:2] : best_lag;
   assign phase_now = searching ? pass_now[1:0] : best_phase;
@@ -254,7 +254,7 @@ module pipit_cal_control #(
       generate_odd <= updating && !odd_now;
       if (!(searching || updating)) begin
         generate_running <= 1'b0;
-      end else if (issue) begin
+      end else if (launch) begin
         generate_step <= pass_last ? 9'd0 : step_now + 9'd1;
         generate_pass <= pass_last ? pass_now + 6'd1 : pass_now;
         generate_running <= !(pass_last && (updating || (pass_now == 6'd63)));
@@ -286,10 +286,10 @@ module pipit_cal_control #(
       tag_phase[0] <= '0;
       tag_phase[1] <= '0;
     end else begin
-      cap_read <= issue;
+      cap_read <= launch;
       cap_address <= 9'(lag_now) + step_now;
-      tag_read <= {tag_read[0], issue};
-      tag_valid <= {tag_valid[2:0], issue && (step_now >= 9'd7)};
+      tag_read <= {tag_read[0], launch};
+      tag_valid <= {tag_valid[2:0], launch && (step_now >= 9'd7)};
       tag_first <= {tag_first[2:0], step_now == 9'd7};
       tag_last <= {tag_last[2:0], pass_last};
       tag_phase[0] <= phase_now;
