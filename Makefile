@@ -3,7 +3,7 @@ SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
 
-.PHONY: all cases bench function fourstate early ci signoff clean
+.PHONY: all cases bench function fourstate scan picture early ci signoff clean
 
 all: function flow-place
 
@@ -21,6 +21,14 @@ function:
 # FOUR-STATE RESET SIMULATION (Icarus)
 fourstate:
 	scripts/fourstate.sh
+
+# FLAT SCAN SHIFT SIMULATION OF THE PLACED DATABASE
+scan:
+	scripts/scan_shift.sh $(RESULTS)/3_place.odb
+
+# LAYOUT PICTURE (needs xvfb-run)
+picture:
+	PICTURE_DB=$(RESULTS)/3_place.odb PICTURE_PNG=$(CURDIR)/runs/placed.png xvfb-run -a openroad -no_init -exit flow/layout_picture.tcl
 
 # CONSTRAINTS AND TAPS ON THE PLACED DATABASE
 early:
