@@ -23,8 +23,9 @@ fourstate:
 	scripts/fourstate.sh
 
 # FLAT SCAN SHIFT SIMULATION OF THE PLACED DATABASE
+SCAN_DB ?= $(RESULTS)/3_place.odb
 scan:
-	scripts/scan_shift.sh $(RESULTS)/3_place.odb
+	scripts/scan_shift.sh $(SCAN_DB)
 
 # LAYOUT PICTURE (needs xvfb-run)
 picture:
@@ -39,6 +40,7 @@ ci:
 	$(MAKE) function
 	$(MAKE) fourstate
 	$(MAKE) flow-ci NUM_CORES=8
+	$(MAKE) scan SCAN_DB=$(RESULTS)/3_3_place_gp.odb
 	signoff run $(CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 clean:

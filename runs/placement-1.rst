@@ -17,7 +17,9 @@ check passes 34 of 34 items and failed, as intended, on a copy of the database w
 R0 (32 passed, 2 failed).
 
 Scan: 4,847 scan flops in seven ``clk_smp`` chains of 684 and one ``clk_obs`` chain of 59, stitched in
-placement order.
+placement order. ``make scan`` (flat shift simulation in Verilator, no delays) returns each chain's pattern
+after exactly its traced length; a copy with chain 3 cut after flop 342 and one with a scan enable tied low
+both fail. The tree and hold buffers are not in this database, so the check must run again on later ones.
 
 Timing
 ------
