@@ -35,6 +35,8 @@ Closed:
 - the reference model and the self-checking testbench (12 runs, about 40 s with the build)
 - constraints for the `func` and `shift` modes, the flow through detailed placement with the designed
   floorplan, pins, grid and placement-ordered scan chains, and the placed-design check
+- the four-state reset simulation (Icarus) and the flat scan shift simulation of the placed database, both
+  passing (runs/placement-1.rst)
 
 Open:
 
@@ -43,7 +45,8 @@ Open:
 - the cell count is 37% over the planned 33,000 (filter, correlator, LMS and drives above their estimates)
 - the locked planned size reads 66,000 cells, twice the specification's; the configuration tightens the size
   bar to 1.5 x 33,000
-- clock tree, routing, GDS, hand-off views, the project's clock scripts and scan shift simulation
+- clock tree, routing, GDS, hand-off views and the project's clock scripts (insertion delay, skew, gate
+  arrivals, gated share)
 
 ## Layout of the repository
 
@@ -73,6 +76,8 @@ also needs `xvfb-run` (Debian package xvfb).
 | `make bench` | lock, design and the testbench on the RTL |
 | `make function` | the same with mutants |
 | `make fourstate` | four-state reset simulation in Icarus |
+| `make scan` | flat scan shift simulation of the placed database |
+| `make picture` | the layout picture in runs/ |
 | `make flow-place` | synthesis through detailed placement (build/flow) |
 | `make flow-check` | the placed-design check |
 | `make flow-timing` | slow-corner timing of the placed database |
@@ -81,4 +86,5 @@ also needs `xvfb-run` (Debian package xvfb).
 | `make ci` | what CI runs |
 
 The test command is `make ci`: `signoff run --only lock,design,bench,mutants`, the four-state simulation, the
-flow through global placement with the placed-design check, and `signoff run --early` on the placed database.
+flow through global placement with the placed-design check, the scan shift simulation, and `signoff run
+--early` on the placed database.
