@@ -75,28 +75,36 @@ tree must hold within 150 ps. The output arrival adds the gate's own delay
      - (715, 769)
      - 0.45
      - 0.70
-     -
+     - 0.25
      - north and south along the west channel into both LMS bands, to CAP
        port B, and east to port A of LIVE and NEXT
    * - G_LOOKUP
      - (1,461, 769)
      - 0.75
      - 1.00
-     -
+     - 0.37
      - north and south along the middle channel into both lookup bands, and
        west along the trunk to the vectoring CORDIC
    * - G_MAIN
      - (2,318, 800)
      - 1.00
      - 1.25
-     -
+     - 0.48
      - north into the main drive, with a short branch to the output flops
    * - G_PEAK
      - (2,318, 738)
      - 1.00
      - 1.25
-     -
+     - 0.48
      - south into the peak drive, with a short branch to the output flops
+
+The measured figures come from the first clock tree pass after global
+routing (``5_1_grt.odb``), at the slow corner with global-route parasitics, as
+reported by ``make -f flow/flow.mk flow-clock``. Every gate is early against
+its plan, by 0.20 ns (G_CAL) to 0.52 ns (G_MAIN, G_PEAK). That pass puts one
+``sg13g2_buf_16`` at each tap. With one every 250 um, as planned, the gates
+measured 0.37, 0.59 and 0.80 ns, but the leaves were then 0.3 to 0.4 ns later
+and the peak output flops reached 2.1 ns.
 
 Leaf arrivals
 -------------
@@ -119,31 +127,33 @@ under any one gate against the 0.5 ns target.
    * - DAC output flops (``u_main_drive``, ``u_peak_drive``)
      - 1.60
      - 1.70
-     -
+     - 1.34 to 1.37 (main), 1.74 to 1.78 (peak)
    * - LIVE and NEXT port B clocks (G_LOOKUP)
      - 1.60
      - read flops
-     -
+     - 0.99
    * - port A clocks, UPD, REC and CAP port B (G_CAL)
      - 1.60
      - read flops
-     -
+     - 0.96 to 1.09
    * - control branch registers, gate enable flops
      - 1.90
      - 2.30
-     -
+     - 1.20 to 1.70
    * - G_LOOKUP registers, including the lookup read flops
      - 2.00
      - 2.30
-     -
+     - 1.54 to 1.81
    * - G_CAL registers, including the UPD and record read flops
      - 2.00
      - 2.30
-     -
+     - 1.41 to 1.94
    * - G_MAIN and G_PEAK registers other than the output flops
      - 2.00
      - 2.30
-     -
+     - 1.45 to 1.63 (main), 1.82 to 2.01 (peak)
+
+The measured column is from the same run as the gate arrivals.
 
 Every macro clock is planned 0.4 ns ahead of the registers that drive its
 inputs and no later than its read flops. The early clock shortens the read

@@ -8,7 +8,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/pipit_dpd/base
 LOGS = $(WORK_HOME)/logs/ihp-sg13g2/pipit_dpd/base
 
-.PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-check flow-ci flow-timing flow-clean
+.PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-cts flow-grt flow-clock flow-check flow-ci flow-timing flow-clean
 
 # STAGES
 flow-synth:
@@ -22,6 +22,12 @@ flow-global-place: flow-floorplan
 
 flow-place: flow-global-place
 	$(ORFS) place
+
+flow-cts: flow-place
+	$(ORFS) cts
+
+flow-grt: flow-cts
+	$(ORFS) grt
 
 # One step again from the database that the step before it saved, e.g. make flow-redo-3_3_place_gp
 flow-redo-%:
@@ -44,6 +50,17 @@ flow-timing:
 		TIMING_DB=$(TIMING_DB) TIMING_SDC=$(PROJECT_DIR)/constraints/func.sdc FLOW_HOME=$(FLOW_HOME) \
 		openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(PROJECT_DIR)/flow/report_slow.tcl \
 		| tee $(WORK_HOME)/reports/timing_slow.txt
+
+# Clock arrivals, skew and timing of a database after the tree, one OpenROAD run a corner
+CLOCK_DB ?= $(RESULTS)/5_1_grt.odb
+
+flow-clock:
+	for corner in slow fast; do \
+		FLOW_HOME=$(FLOW_HOME) TIMING_CORNER=$$corner TIMING_DB=$(CLOCK_DB) TIMING_GUIDES=$(RESULTS)/route.guide \
+			TIMING_SDC=$(PROJECT_DIR)/constraints/func.sdc \
+			openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(PROJECT_DIR)/flow/report_clock.tcl \
+			> $(WORK_HOME)/reports/clock_$(basename $(notdir $(CLOCK_DB)))_$$corner.txt || exit 1; \
+	done
 
 # CI: synthesis through global placement, then the floorplan and scan check
 flow-ci: flow-global-place

@@ -43,3 +43,12 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 0.099 (global placement density)
      - not run
      - 726,371 after global placement
+   * - cts-1
+     - (uncommitted hooks, committed with this record)
+     - clock tree and global route
+     - met (slow, route)
+     - 0.00
+     - -0.30 slow, -0.19 fast (SRAM inputs)
+     - 0 (global route)
+     - not run
+     - 
