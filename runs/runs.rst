@@ -44,7 +44,7 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - not run
      - 726,371 after global placement
    * - cts-1
-     - (uncommitted hooks, committed with this record)
+     - 336d60a
      - clock tree and global route
      - met (slow, route)
      - 0.00

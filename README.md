@@ -21,10 +21,15 @@ The picture is the placed database of run `placement-1` (macros, TopMetal1 suppl
 | placed setup slack, slow corner | no worse than -0.41 ns | see runs/placement-1.rst | `placement-1` |
 | mutants, all / control | 85% / 70% | 77% / 85% | `function-1` |
 | coverage, lines and branches | 90% | pass | `function-1` |
-| insertion delay, skew, gate arrivals, gated share, IR drop, DRC, LVS | as specified | not run yet | |
+| insertion delay, slow corner | at most 2.7 ns each clock | clk_smp 2.01, clk_obs 0.71 (global route) | `cts-1` |
+| skew | 0.7 ns across clk_smp, 0.5 ns under each gate and in clk_obs | 0.82 across clk_smp, G_CAL 0.53, others 0.15 to 0.29 | `cts-1` |
+| gate arrivals | within 150 ps of plan | all early by 0.20 to 0.52 ns | `cts-1` |
+| gated clk_smp flops | at least 85% | 93.6% | `cts-1` |
+| IR drop, DRC, LVS, sign-off timing | as specified | not run yet | |
 
-The block is **not signed off**. The design is placed; clock tree, routing, GDS and the full sign-off run
-are the next work. Open items stand in `signoff/pending`.
+The block is **not signed off**. The design is placed and has a first clock tree through global route;
+closing the tree, detailed routing, GDS and the full sign-off run are the next work. The clock figures
+come from the project's own OpenROAD reports. Open items stand in `signoff/pending`.
 
 ## Status
 
@@ -45,8 +50,9 @@ Open:
 - the cell count is 37% over the planned 33,000 (filter, correlator, LMS and drives above their estimates)
 - the locked planned size reads 66,000 cells, twice the specification's; the configuration tightens the size
   bar to 1.5 x 33,000
-- clock tree, routing, GDS, hand-off views and the project's clock scripts (insertion delay, skew, gate
-  arrivals, gated share)
+- the clock tree's skew across clk_smp and under G_CAL, the gate arrivals against the trunk plan, the peak
+  DAC flops' arrival and hold at SRAM inputs (runs/cts-1.rst); detailed routing, GDS, hand-off views and the
+  project's committed clock-check scripts
 
 ## Layout of the repository
 
