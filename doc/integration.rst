@@ -1,0 +1,298 @@
+Pipit-DPD integration notes
+===========================
+
+``pipit_dpd`` is one flat hard block in IHP SG13G2, placed twice on the SoC,
+once for each transmit chain. Its only macros are nine 512x32 two-port SRAMs
+of the kit. Signals use Metal1 to Metal5, the supply pins are TopMetal1
+straps, and TopMetal2 is left entirely to the chip.
+
+The figures below are read from the block's own databases: the outline and
+the supply straps from the floorplan database (``2_4_floorplan_pdn.odb``),
+the signal pins from the placed database (``3_place.odb``). The function at
+the ports is specified in the interface specification, and the port budgets
+and the floorplan in the plan.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - die (block outline)
+     - 2,480.64 x 1,561.14 um, 3.873 mm2, origin at the south-west corner
+   * - core
+     - (10.08, 11.34) to (2,470.56, 1,549.80) um
+   * - macros
+     - nine ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+   * - obstruction in the abstract LEF
+     - Metal1 to TopMetal1 over the whole outline
+
+The abstract LEF is written with ``write_abstract_lef
+-bloat_occupied_layers``, so every layer that the block uses is blocked over
+the whole outline. The chip can route over the block on TopMetal2 only. The
+pin edges below are planned for the block in R0, with the DAC ports facing the
+analog island on the east.
+
+Signal pins
+-----------
+
+Every signal pin sits on the die edge, about 4.2 um apart. Positions are
+along the edge, from the south-west corner. The abstract LEF gives each pin's
+exact place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 50 30
+
+   * - edge
+     - layer
+     - pins
+     - span (um)
+   * - west
+     - Metal3
+     - ``up_status[15:0]``, ``up_status_error``, ``up_status_valid``,
+       ``up_ready``, ``rst_smp_n``, ``clk_smp``, ``up_valid``,
+       ``up_packet``, ``up_rx_slot``, ``up_i[15:0]``, ``up_q[15:0]``
+       (south to north)
+     - y = 687.96 to 936.18, ``clk_smp`` at 780.78
+   * - east
+     - Metal3
+     - ``dac_peak_i``, ``dac_peak_q``
+     - y = 328.86 to 459.06
+   * - east
+     - Metal3
+     - ``dac_fifo_status[3:0]``, ``dac_valid``
+     - y = 771.96 to 788.76
+   * - east
+     - Metal3
+     - ``dac_main_i``, ``dac_main_q``
+     - y = 1,097.88 to 1,228.08
+   * - south
+     - Metal2
+     - ``clk_obs``, ``rst_obs_n``, ``fb_valid``, ``fb_i[15:0]``,
+       ``fb_q[15:0]`` (west to east)
+     - x = 276.96 to 420.00
+   * - north
+     - Metal2
+     - ``scan_in[i]`` and ``scan_out[i]`` in pairs, ``scan_en``,
+       ``scan_mode``
+     - x = 49.92 to 2,299.20, ``scan_en`` and ``scan_mode`` at 1,260.48
+       and 1,264.32
+
+There are 178 signal pins: 56 on the west edge, 69 on the east, 35 on the
+south and 18 on the north.
+
+Supply pins
+-----------
+
+The supply pins are the TopMetal1 straps of the block's grid, which run
+north-south over the whole core and are joined to the Metal1 rails and to the
+macros' Metal5 straps by via stacks. The nets are ``VDD`` and ``VSS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 10 20 10 10 28
+
+   * - net
+     - layer
+     - width
+     - first strap centre
+     - pitch
+     - straps
+     - extent
+   * - ``VSS``
+     - TopMetal1
+     - 4.0 um
+     - x = 23.68 um
+     - 75.6 um
+     - 33
+     - y = 10.71 to 1,550.02 um
+   * - ``VDD``
+     - TopMetal1
+     - 4.0 um
+     - x = 61.48 um
+     - 75.6 um
+     - 32
+     - y = 11.12 to 1,550.43 um
+
+VDD and VSS straps alternate every 37.8 um. The grid also holds one more VDD
+strap in the middle macro channel, at x = 1,470.06 to 1,474.06 um, in four
+pieces between the macro rows (y = 11.12 to 242.55, 490.77 to 741.51, 823.41
+to 1,066.59 and 1,314.81 to 1,550.43 um). It is a pin like the others.
+
+Feed points
+-----------
+
+The chip's TopMetal2 straps run east-west across the block and are joined to
+every TopMetal1 strap of the same net that they cross. For the block's IR-drop
+analysis we assume the following TopMetal2 grid:
+
+* straps 10 um wide, a VDD and VSS pair every 75.6 um, so the two nets
+  alternate every 37.8 um;
+* the first VDD strap centred 18.9 um above the block's south edge, which puts
+  21 VDD and 20 VSS straps over the block.
+
+The pitch is the block's own TopMetal1 pitch and that of the kit's stock grid
+in OpenROAD-flow-scripts. At 10 um the pair covers 26% of the block's area,
+above the 25% minimum of global TopMetal2 density without fill, and each strap
+stays below the 30 um width at which a slit is required ("SG13G2 Layout Rules",
+sections 5.25 and 7.3). Each 4 x 10 um crossing holds a 2 x 5 array of
+TopVia2 cuts (0.9 um cuts, 1.06 um space, 0.5 um enclosure on both layers,
+section 5.24).
+
+Every crossing of like nets is a feed point of the analysis. A crossing counts
+only where it leaves room for one TopVia2 with its enclosures, which drops the
+ends of the channel strap's pieces. That gives 684 feed points on ``VDD`` and
+660 on ``VSS``. ``scripts/power_sources.py`` computes them from the database
+and writes ``signoff/pipit_dpd.power.toml``.
+
+The block's static IR-drop limit is 3% of the supply on each rail, measured
+from these feed points. The drop in the chip's TopMetal2 grid and pads adds
+to it and must come out of the chip's own share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``VDD``
+     - ``VSS``
+   * - static IR drop, routed block, from the feed points above
+     - 0.119% (1.43 mV)
+     - 0.126% (1.51 mV)
+
+The drop was measured by the sign-off power and IR checks on the routed
+database, at the typical corner (1.20 V, 25 C), with the power of the bench's
+workload run over its whole length (116 mW, of which 34 mW is clock and 25 mW
+the SRAMs). The netlist written from that database names 697 nets exactly like
+an instance, which the netlist reader refuses, so those nets were renamed in a
+copy of the database before the checks.
+
+The figure hardly depends on the chip's pitch. With TopMetal2 straps four
+times as far apart (302.4 um, 196 feed points on ``VDD`` and 165 on ``VSS``)
+the same checks gave 0.120% and 0.132%, so the drop lies in the block's own
+grid below TopMetal1.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - ``clk_smp``
+     - ``clk_obs``
+   * - pin
+     - west edge, y = 780.78 um
+     - south edge, x = 276.96 um
+   * - functional period
+     - 8.138 ns (122.88 MHz)
+     - 8.138 ns nominal, asynchronous to ``clk_smp``
+   * - shift period
+     - 20 ns
+     - 20 ns
+   * - insertion delay limit, slow corner
+     - 2.7 ns
+     - 2.7 ns
+   * - insertion delay, routed, slow corner
+     - to be entered
+     - to be entered
+   * - insertion delay, routed, fast corner
+     - to be entered
+     - to be entered
+   * - gating
+     - four regional gates and an ungated control branch
+     - none
+
+The Liberty views include the block's insertion delay in their timing arcs.
+The chip's clock tree must allow for it by reaching the block's clock pins
+earlier than its own registers by about that delay (the rows above), or the
+paths between chip and block lose it. The ``up_`` and ``fb_`` budgets count
+from the mean clock arrival inside the block, which assumes that balance.
+
+The outside budget of the DAC ports (see the plan) counts from the clock at
+the block's ``clk_smp`` pin. The chip's path from those ports to the DAC
+retiming registers, together with the offset of their clock from that pin,
+must fit in it. The trunk, the gate positions and the measured arrivals are in
+the trunk plan.
+
+Resets
+------
+
+``rst_smp_n`` and ``rst_obs_n`` are active low and asynchronous at the port.
+Each passes a two-flop synchronizer in its own clock domain, so both assertion
+and release reach the block's flops on a clock edge, and the chip needs no
+reset synchronizer of its own. The clock must run while its reset is low. The
+minimum reset length, the behaviour of each reset alone and the first access
+after release are given in the interface specification.
+
+Scan
+----
+
+Scan ports sit on the north edge. Chains 0 to 6 shift on ``clk_smp`` and
+chain 7 on ``clk_obs``, each from ``scan_in[i]`` to ``scan_out[i]``, and no
+chain mixes clocks. The first placement gave seven chains of 684 flops and one
+of 59.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 14 58
+
+   * - mode
+     - ``scan_en``
+     - ``scan_mode``
+     - clocks and behaviour
+   * - functional
+     - 0
+     - 0
+     - 8.138 ns on both clocks
+   * - shift
+     - 1
+     - 1
+     - 20 ns on both clocks, every clock gate open, registers reset straight
+       from the reset ports
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the routed database into
+``build/views``, one target for each view (``view-gds``, ``view-lef``,
+``view-lib``, ``view-netlist``, ``view-spef``, ``view-sdc``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - view
+     - file
+     - contents
+   * - GDS
+     - ``pipit_dpd.gds``
+     - the flow's final layout, with the SRAM layouts merged from the kit
+   * - abstract LEF
+     - ``pipit_dpd.lef``
+     - outline, pins and the obstructions above
+   * - Liberty
+     - ``pipit_dpd_slow.lib``, ``pipit_dpd_typ.lib``, ``pipit_dpd_fast.lib``
+     - timing model of each corner, from the extracted parasitics
+   * - netlist
+     - ``pipit_dpd.v``, ``pipit_dpd_power.v``
+     - without and with supply connections
+   * - SPEF
+     - ``pipit_dpd.spef``
+     - parasitics of the routed block
+   * - SDC
+     - ``pipit_dpd_func.sdc``, ``pipit_dpd_shift.sdc``
+     - the two modes, written out from ``constraints/``
+   * - trunk plan with measured arrivals
+     - ``doc/trunk_plan.rst``
+     - in the repository
+
+Each Liberty view is written in a session with only its own corner loaded.
+With several loaded, the fast view takes the slow clock-to-output and hides
+hold misses at the chip level. The views keep the arcs of both modes, and the
+chip's own case analysis on ``scan_en`` and ``scan_mode`` selects one.
