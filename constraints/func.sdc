@@ -82,7 +82,13 @@ set_input_delay {*}$upstream -max 3.7 [get_ports rst_smp_n]
 set_input_delay {*}$upstream -min 0.0 [get_ports rst_smp_n]
 set_input_delay {*}$feedback -max 4.1 [get_ports rst_obs_n]
 set_input_delay {*}$feedback -min 0.0 [get_ports rst_obs_n]
-set_max_delay 8.138 -ignore_clock_latency -from [get_ports {rst_smp_n rst_obs_n}]
+if {$held_by_mode} {
+  set_max_delay 8.138 -ignore_clock_latency -from [get_ports {rst_smp_n rst_obs_n}]
+} else {
+  # The flow leaves scan_mode free, so the ports also reach every register's reset pin through the test
+  # bypass. That path exists only in the shift mode, and takes the shift mode's bound here.
+  set_max_delay 16.0 -ignore_clock_latency -from [get_ports {rst_smp_n rst_obs_n}]
+}
 set_false_path -hold -from [get_ports {rst_smp_n rst_obs_n}]
 
 # CLK_SMP AND CLK_OBS CROSSINGS

@@ -52,14 +52,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_pre.tcl
 
 # CLOCK TREE
-# The trunk, gates and branch roots are built by flow/trunk.tcl; the tree builder only gets the branch
-# nets. Leaf clusters of 8 keep the kit's fanout limit, and 200 um between buffers keeps the regional
-# trees to four to eight levels.
+# The trunk, gates and branch roots are built by flow/trunk.tcl, which also appends the branch nets to
+# CTS_ARGS (-clk_nets), so the tree builder buffers only those. Leaf clusters of 8 keep the kit's fanout
+# limit, and 200 um between buffers keeps the regional trees to four to eight levels.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
-export CTS_CLOCK_NETS = clk_control_west clk_control_east clk_cal_tree clk_cal_macro clk_lookup_tree \
-	clk_lookup_macro clk_main_tree clk_main_output clk_peak_tree clk_peak_output clk_obs
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 200 \
-	-repair_clock_nets -apply_ndr none -clk_nets {$(CTS_CLOCK_NETS)}
+	-repair_clock_nets -apply_ndr none
 
 # Timing is repaired in POST_CTS_TCL, after the SDC is read again with the tree built
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -71,3 +69,8 @@ export HOLD_SLACK_MARGIN = 0.1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_post.tcl
+
+# ROUTING AND FILL
+# Plain fill only: the kit's decap cells break M1.b once placed after detailed routing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,7 +1,15 @@
+set block [ord::get_db_block]
+
+# BRANCH ROOTS
+# The tree builder moves each branch root to the centre of its sinks, which leaves a gate or a delay
+# cell driving a few hundred um of wire. The roots go back beside their gates, and drive that wire.
+foreach {name place} $::clock_root_places {
+  clock_place [$block findInst $name] {*}$place
+}
+
 # FANOUT OF THE TREE
 # The tree builder can leave a small tree's root with more than the kit's eight loads (clk_obs had 16).
 # Such a root gets one sg13g2_buf_8 for every eight of its loads, placed at their centre.
-set block [ord::get_db_block]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -17,7 +25,7 @@ foreach net [$block getNets] {
   for {set first 0} {$first < [llength $loads]} {incr first 8} {
     set group [lrange $loads $first [expr {$first + 7}]]
     set name [$net getName]_split_$index
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_split_$name]
     set output [odb::dbNet_create $block $name]
     $output setSigType CLOCK
     set x 0
@@ -44,6 +52,10 @@ set ::clock_tree_built 1
 read_sdc $::env(PIPIT_SDC)
 estimate_parasitics -placement
 repair_timing_helper
+
+# HOLD AT MACRO INPUTS
+source $::env(FLOW_SCRIPTS)/macro_hold.tcl
+macro_hold_repair -placement
 detailed_placement
 global_connect
 check_placement -verbose

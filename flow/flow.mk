@@ -6,9 +6,10 @@ NUM_CORES ?= 4
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
 	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/pipit_dpd/base
+FINAL_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/pipit_dpd/eco
 LOGS = $(WORK_HOME)/logs/ihp-sg13g2/pipit_dpd/base
 
-.PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-cts flow-grt flow-clock flow-check flow-ci flow-timing flow-clean
+.PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-cts flow-grt flow-route flow-final flow-eco flow-clock flow-check flow-ci flow-timing flow-clean
 
 # STAGES
 flow-synth:
@@ -28,6 +29,31 @@ flow-cts: flow-place
 
 flow-grt: flow-cts
 	$(ORFS) grt
+
+flow-route: flow-grt
+	$(ORFS) route
+
+flow-final: flow-route
+	$(ORFS) finish
+
+# ECO on the routed database: repair against extracted parasitics, route the changed nets again, and
+# write the result as the fill stage of the variant eco, whose report and GDS the flow then makes
+ECO_RESULTS = $(FINAL_RESULTS)
+ECO_LOGS = $(WORK_HOME)/logs/ihp-sg13g2/pipit_dpd/eco
+ECO_REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/pipit_dpd/eco
+
+flow-eco: flow-final
+	$(MAKE) -f $(PROJECT_DIR)/flow/flow.mk flow-redo-eco
+
+flow-redo-eco:
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	ECO_IN=$(RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(ECO_REPORTS) \
+		FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(PROJECT_DIR)/flow PIPIT_SDC=$(PROJECT_DIR)/constraints/func.sdc \
+		FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
+		openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(PROJECT_DIR)/flow/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 \
+		|| { tail -20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # One step again from the database that the step before it saved, e.g. make flow-redo-3_3_place_gp
 flow-redo-%:
@@ -56,7 +82,7 @@ CLOCK_DB ?= $(RESULTS)/5_1_grt.odb
 
 flow-clock:
 	for corner in slow fast; do \
-		FLOW_HOME=$(FLOW_HOME) TIMING_CORNER=$$corner TIMING_DB=$(CLOCK_DB) TIMING_GUIDES=$(RESULTS)/route.guide \
+		FLOW_HOME=$(FLOW_HOME) TIMING_CORNER=$$corner TIMING_DB=$(CLOCK_DB) $(if $(CLOCK_SPEF),TIMING_SPEF=$(CLOCK_SPEF)) \
 			TIMING_SDC=$(PROJECT_DIR)/constraints/func.sdc \
 			openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(PROJECT_DIR)/flow/report_clock.tcl \
 			> $(WORK_HOME)/reports/clock_$(basename $(notdir $(CLOCK_DB)))_$$corner.txt || exit 1; \

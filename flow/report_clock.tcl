@@ -14,8 +14,9 @@ read_db $::env(TIMING_DB)
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 source $platform/setRC.tcl
-if {[string match *grt* $::env(TIMING_DB)]} {
-  read_guides $::env(TIMING_GUIDES)
+if {[info exists ::env(TIMING_SPEF)]} {
+  read_spef $::env(TIMING_SPEF)
+} elseif {[string match *grt* $::env(TIMING_DB)]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
@@ -64,8 +65,13 @@ proc arrival_summary {pins} {
 }
 
 set block [ord::get_db_block]
-set branches {clk_control_west clk_control_east clk_cal_tree clk_cal_macro clk_lookup_tree clk_lookup_macro
-  clk_main_tree clk_main_output clk_peak_tree clk_peak_output clk_obs}
+set branches {}
+foreach net [$block getNets] {
+  if {[regexp {^clk_(control_west|control_east|cal_macro|lookup_macro|obs|[a-z]+_tree_[0-9]+|[a-z]+_output_root)$} [$net getName]]} {
+    lappend branches [$net getName]
+  }
+}
+set branches [lsort $branches]
 if {1} {
   puts "\nCLOCK ARRIVALS, $corner corner (ns, late, from the clock port)"
   set smp_leaves {}
@@ -81,8 +87,7 @@ if {1} {
     set gate u_clock_control/u_gate_${region}/u_gate
     puts [format "  gate %-7s CLK %s" $region [arrival_summary [get_pins $gate/CLK] ]]
     puts [format "  gate %-7s GCLK %s" $region [arrival_summary [get_pins $gate/GCLK] ]]
-    set leaves [concat [clock_leaves [$block findNet clk_${region}_tree]] \
-      [clock_leaves [$block findNet clk_${region}_[expr {$region in {main peak} ? "output" : "macro"}]]]]
+    set leaves [clock_leaves [[[$block findInst $gate] findITerm GCLK] getNet]]
     puts [format "  under %-7s %s" $region [arrival_summary $leaves ]]
   }
   report_clock_latency

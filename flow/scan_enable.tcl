@@ -66,7 +66,7 @@ foreach master {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_
   foreach group [scan_enable_groups $items] {
     set name scan_enable_${level}_$index
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$inst findITerm X] connect $net
     set x 0
     set y 0

@@ -35,7 +35,68 @@ proc clock_branch {name stages input x y} {
     set net [clock_buffer ${name}_delay_$index $master $net [expr {$x + 6.0 * $index}] $y]
     incr index
   }
-  return [clock_buffer $name sg13g2_buf_8 $net [expr {$x + 6.0 * $index}] $y]
+  return [clock_buffer $name sg13g2_buf_16 $net [expr {$x + 6.0 * $index}] $y]
+}
+
+# The DAC output flops get a root at their centre and one level of cluster buffers, built here rather
+# than by the tree builder, which gave them three levels and 0.4 ns more latency. The root at the centre
+# also evens out the clusters, which spread by 0.18 ns when driven from beside the gate.
+proc clock_clusters {name iterms net} {
+  set block [ord::get_db_block]
+  set loads [lsort -real -index 1 [lmap iterm $iterms {list $iterm [lindex [$iterm getAvgXY] 2] [lindex [$iterm getAvgXY] 1]}]]
+  set x 0
+  set y 0
+  foreach load $loads {
+    set x [expr {$x + [lindex $load 2]}]
+    set y [expr {$y + [lindex $load 1]}]
+  }
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ${name}_root]
+  [$root findITerm A] connect $net
+  set net [odb::dbNet_create $block [string map {clock_ clk_} ${name}_root]]
+  $net setSigType CLOCK
+  [$root findITerm X] connect $net
+  $root setLocation [expr {round($x / [llength $loads])}] [expr {round($y / [llength $loads])}]
+  $root setPlacementStatus PLACED
+  set count [expr {([llength $loads] + 6) / 7}]
+  set size [expr {([llength $loads] + $count - 1) / $count}]
+  set index 0
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ${name}_cluster_$index]
+    set output [odb::dbNet_create $block [string map {clock_ clk_} ${name}_cluster_$index]]
+    $output setSigType CLOCK
+    set x 0
+    set y 0
+    foreach load $group {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $output
+      set x [expr {$x + [lindex $load 2]}]
+      set y [expr {$y + [lindex $load 1]}]
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    $inst setLocation [expr {round($x / [llength $group])}] [expr {round($y / [llength $group])}]
+    $inst setPlacementStatus PLACED
+    incr index
+  }
+}
+
+# Registers of a large region are split by halves along the longer side of their box until each part
+# has at most LIMIT, so that every part gets a tree of about the same depth
+proc clock_parts {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index 1 [lmap iterm $iterms {list $iterm [lindex [$iterm getAvgXY] $axis]}]]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lmap item [lrange $sorted 0 [expr {$half - 1}]] {lindex $item 0}]
+  set second [lmap item [lrange $sorted $half end] {lindex $item 0}]
+  concat [clock_parts $first $limit] [clock_parts $second $limit]
 }
 
 proc clock_move {iterms net} {
@@ -53,20 +114,22 @@ set core [$block getCoreArea]
 # Delay stages ahead of each branch root, set from measured leaf arrivals to bring the two control
 # branches up to the gated ones
 set branch_stages {
-  control_west {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1}
+  control_west {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1}
   control_east {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1}
-  cal {}
+  cal {sg13g2_dlygate4sd1_1}
   lookup {}
   main {}
   peak {}
 }
 
 # REGIONAL GATES AND ENABLE FLOPS
+# Position, trunk tap and the delay cells ahead of each gate's clock pin. After routing, the taps alone
+# put every gate within 0.1 ns of its planned arrival at slow.
 set gate_plan {
-  cal    {715.0 769.2 1}
-  lookup {1461.0 769.2 2}
-  main   {2318.0 800.0 3}
-  peak   {2318.0 738.0 3}
+  cal    {715.0 769.2 1 {}}
+  lookup {1461.0 769.2 3 {}}
+  main   {2318.0 800.0 4 {}}
+  peak   {2318.0 738.0 4 {}}
 }
 foreach {region plan} $gate_plan {
   lassign $plan x y tap
@@ -77,8 +140,10 @@ foreach {region plan} $gate_plan {
 }
 
 # TRUNK
-# One sg13g2_buf_16 at each tap on the channel's centre line (150, 715, 1461 and 2300 um). Buffers
-# every 250 um put the drive column tap 0.5 ns later than this at slow, past the DAC flops' budget.
+# One sg13g2_buf_16 at each tap on the channel's centre line (150, 715, 1461 and 2300 um), and a
+# repeater at 1,090 um. Without it the 750 um net to the middle tap was globally routed 2.8 mm round the
+# channel's crowded Metal5 (0.46 pF, 0.67 ns of slew). Buffers every 250 um put the drive column tap
+# 0.5 ns later, past the DAC flops' budget.
 set trunk_y 772.0
 set root_net [$block findNet clk_smp]
 set control_sinks {}
@@ -96,7 +161,7 @@ foreach iterm [concat $control_sinks $gate_pins] {
 set trunk_nets {}
 set net $root_net
 set index 0
-foreach x {150.0 715.0 1461.0 2300.0} {
+foreach x {150.0 715.0 1090.0 1461.0 2300.0} {
   set net [clock_buffer clock_trunk_$index sg13g2_buf_16 $net $x $trunk_y]
   lappend trunk_nets $net
   incr index
@@ -115,20 +180,37 @@ foreach iterm $control_sinks {
     lappend east_sinks $iterm
   }
 }
+set ::clock_root_places {}
+dict set ::clock_root_places clock_control_west [list [expr {150.0 + 6.0 * [llength [dict get $branch_stages control_west]]}] [expr {$trunk_y + 8.0}]]
+dict set ::clock_root_places clock_control_east [list [expr {1461.0 + 6.0 * [llength [dict get $branch_stages control_east]]}] [expr {$trunk_y + 16.0}]]
+set ::clock_tree_nets {clk_obs}
 set west_net [clock_branch clock_control_west [dict get $branch_stages control_west] [lindex $trunk_nets 0] 150.0 [expr {$trunk_y + 8.0}]]
 clock_move $west_sinks $west_net
-set east_net [clock_branch clock_control_east [dict get $branch_stages control_east] [lindex $trunk_nets 2] 1461.0 [expr {$trunk_y + 16.0}]]
+set east_net [clock_branch clock_control_east [dict get $branch_stages control_east] [lindex $trunk_nets 3] 1461.0 [expr {$trunk_y + 16.0}]]
 clock_move $east_sinks $east_net
+lappend ::clock_tree_nets [$west_net getName] [$east_net getName]
+
+# PARTS OF THE GATED TREES
+# The largest part of each region sets its depth. The two wide regions are cut into parts of 300
+# registers at most, whose roots take the gate's clock through a hub buffer, because the gate's own
+# output slowed by 0.5 ns with five roots on it. The drive regions keep two parts each.
+set part_limits {cal 300 lookup 300 main 500 peak 500}
 
 # GATED BRANCHES
 # Each gate drives its register tree root and an early spur: the macro clocks for G_CAL and
 # G_LOOKUP, and the DAC output flops for G_MAIN and G_PEAK
 foreach {region plan} $gate_plan {
-  lassign $plan x y tap
+  lassign $plan x y tap stages
   set gate [$block findInst u_clock_control/u_gate_${region}/u_gate]
+  set gate_clock [lindex $trunk_nets $tap]
+  set index 0
+  foreach master $stages {
+    set gate_clock [clock_buffer clock_gate_${region}_delay_$index $master $gate_clock [expr {$x - 6.0 * ($index + 1)}] [expr {$y + 6.0}]]
+    incr index
+  }
   foreach iterm $gate_pins {
     if {[$iterm getInst] eq $gate} {
-      $iterm connect [lindex $trunk_nets $tap]
+      $iterm connect $gate_clock
     }
   }
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -149,8 +231,34 @@ foreach {region plan} $gate_plan {
     $iterm disconnect
   }
   set spur_name [expr {$region in {main peak} ? "output" : "macro"}]
-  set spur_net [clock_buffer clock_${region}_${spur_name} sg13g2_buf_8 $gated_net [expr {$x + 6.0}] [expr {$y - 6.0}]]
-  clock_move $early_sinks $spur_net
-  set tree_net [clock_branch clock_${region}_tree [dict get $branch_stages $region] $gated_net [expr {$x + 6.0}] [expr {$y + 6.0}]]
-  clock_move $tree_sinks $tree_net
+  set spur_master sg13g2_buf_8
+  set spur_net [clock_buffer clock_${region}_${spur_name} $spur_master $gated_net [expr {$x + 6.0}] [expr {$y - 6.0}]]
+  dict set ::clock_root_places clock_${region}_${spur_name} [list [expr {$x + 6.0}] [expr {$y - 6.0}]]
+  if {$spur_name eq "output"} {
+    clock_clusters clock_${region}_output $early_sinks $spur_net
+  } else {
+    clock_move $early_sinks $spur_net
+    lappend ::clock_tree_nets [$spur_net getName]
+  }
+  set stages [dict get $branch_stages $region]
+  set parts [clock_parts $tree_sinks [dict get $part_limits $region]]
+  set part_clock $gated_net
+  if {[llength $parts] > 4} {
+    set part_clock [clock_buffer clock_${region}_hub sg13g2_buf_16 $gated_net [expr {$x + 6.0}] [expr {$y - 12.0}]]
+  }
+  set index 0
+  foreach part $parts {
+    set name clock_${region}_tree_$index
+    set part_y [expr {$y + 6.0 + 8.0 * $index}]
+    set tree_net [clock_branch $name $stages $part_clock [expr {$x + 6.0}] $part_y]
+    dict set ::clock_root_places $name [list [expr {$x + 6.0 * (1 + [llength $stages])}] $part_y]
+    clock_move $part $tree_net
+    lappend ::clock_tree_nets [$tree_net getName]
+    incr index
+  }
 }
+
+# TREE BUILDER
+# Only the branch nets get a tree, so the trunk, gates and roots placed here stay as they are
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$::clock_tree_nets}"
+puts "clock tree nets: $::clock_tree_nets"

@@ -1,0 +1,118 @@
+# TIMING AND ELECTRICAL ECO ON THE ROUTED DATABASE
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow ${sram_lib}_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast ${sram_lib}_fast_1p32V_m55C.lib
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+
+# The flow's view of the SDC: scan_en and scan_mode stay free, so shift paths are repaired too
+set ::env(PIPIT_FLOW) 1
+set ::clock_tree_built 1
+read_sdc $::env(PIPIT_SDC)
+source $platform/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+source $::env(FLOW_SCRIPTS)/fastroute.tcl
+source $::env(FLOW_SCRIPTS)/global_route_pre.tcl
+
+# EXTRACTED PARASITICS
+# The kit's rules hold one process corner. Sign-off scales its capacitance by 1.12 at slow and 0.88 at
+# fast, and so do the copies read here.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef $::env(ECO_REPORTS)/eco_before
+write_spef $spef.spef
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  exec awk -v factor=$factor -f $::env(FLOW_SCRIPTS)/spef_scale.awk $spef.spef > ${spef}_$corner.spef
+  read_spef -corner $corner ${spef}_$corner.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# LONG NETS
+# repair_design judges its own buffering with wire-load models (EST-0027), and leaves long detoured nets
+# from small cells over the limits (an xor2_1 into 327 fF, 4.2 ns of slew). Each net that still breaks
+# the slew or capacitance limit gets a strong buffer beside its driver.
+with_output_to_variable violations {
+  report_check_types -max_slew -max_capacitance -violators
+}
+set long_nets {}
+foreach line [split $violations "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 1} {
+    dict set long_nets [get_full_name $net] $net
+  }
+}
+set index 0
+dict for {name net} $long_nets {
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq ""} {
+    continue
+  }
+  if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} {
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name eco_drive_$index -net_name eco_drive_net_$index \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  incr index
+}
+puts "eco: $index long nets buffered"
+
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+source $::env(FLOW_SCRIPTS)/macro_hold.tcl
+set ::env(HOLD_SLACK_MARGIN) 0.05
+macro_hold_repair ""
+detailed_placement
+check_placement -verbose
+
+# NETS TO ROUTE AGAIN
+# Buffers put on a routed net split its wires with diagonal jumpers, which the detailed router refuses
+# (DRT-1010), so every net loses its wires and is routed again along its guides. Clock nets are no
+# exception: the first detailed route leaves such jumpers at some SRAM clock pins as well.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL"} {
+    continue
+  }
+  set moved [expr {[$net getSigType] ni {POWER GROUND}}]
+  if {$moved} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental
+
+# DETAILED ROUTING AND ANTENNAS
+set route_args [list -droute_end_iter 64 -verbose 1 \
+  -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(ECO_OUT)
