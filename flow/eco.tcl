@@ -76,6 +76,42 @@ dict for {name net} $long_nets {
 }
 puts "eco: $index long nets buffered"
 
+# SLOW CLOCK EDGES
+# Sign-off holds every clock pin to 150 ps of slew at typical. A tree net that the router took round a
+# crowded channel crossing (0.38 pF from one sg13g2_buf_16) gave 0.55 ns there, so each clock net on
+# which a register or macro clock pin sees over 0.22 ns at slow gets a buffer at the centre of its loads.
+set index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  set worst 0.0
+  set x 0.0
+  set y 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction == input"] {
+    set slew [get_property $pin slew_max_rise]
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match sg13g2_buf_* $master] && [string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+    lappend loads $pin
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  if {$worst <= 0.22 || [llength $loads] == 0} {
+    continue
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set count [llength $loads]
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -buffer_name eco_clock_$index -net_name eco_clock_net_$index \
+    -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
+  [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
+  puts [format "eco: clock net %s, %d loads at up to %.2f ns, buffered" [$net getName] $count $worst]
+  incr index
+}
+
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 source $::env(FLOW_SCRIPTS)/macro_hold.tcl

@@ -6,7 +6,7 @@ NUM_CORES ?= 4
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
 	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/pipit_dpd/base
-FINAL_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/pipit_dpd/eco
+FINAL_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/pipit_dpd/eco2
 LOGS = $(WORK_HOME)/logs/ihp-sg13g2/pipit_dpd/base
 
 .PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-cts flow-grt flow-route flow-final flow-eco flow-clock flow-check flow-ci flow-timing flow-clean
@@ -36,24 +36,30 @@ flow-route: flow-grt
 flow-final: flow-route
 	$(ORFS) finish
 
-# ECO on the routed database: repair against extracted parasitics, route the changed nets again, and
-# write the result as the fill stage of the variant eco, whose report and GDS the flow then makes
-ECO_RESULTS = $(FINAL_RESULTS)
-ECO_LOGS = $(WORK_HOME)/logs/ihp-sg13g2/pipit_dpd/eco
-ECO_REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/pipit_dpd/eco
+# ECO on the routed database, in two rounds: each repairs against the extraction of the one before,
+# routes again, and writes the fill stage of its own variant (eco, then eco2), whose report and GDS the
+# flow then makes. The second round mends what the first round's routing moved.
+VARIANTS = $(WORK_HOME)/results/ihp-sg13g2/pipit_dpd
 
 flow-eco: flow-final
-	$(MAKE) -f $(PROJECT_DIR)/flow/flow.mk flow-redo-eco
+	$(MAKE) -f $(PROJECT_DIR)/flow/flow.mk flow-redo-eco ECO_FROM=base ECO_VARIANT=eco
+	$(MAKE) -f $(PROJECT_DIR)/flow/flow.mk flow-redo-eco ECO_FROM=eco ECO_VARIANT=eco2
+
+ECO_FROM ?= base
+ECO_VARIANT ?= eco
+ECO_RESULTS = $(VARIANTS)/$(ECO_VARIANT)
+ECO_LOGS = $(WORK_HOME)/logs/ihp-sg13g2/pipit_dpd/$(ECO_VARIANT)
+ECO_REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/pipit_dpd/$(ECO_VARIANT)
 
 flow-redo-eco:
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
-	ECO_IN=$(RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(ECO_REPORTS) \
+	ECO_IN=$(VARIANTS)/$(ECO_FROM)/6_final.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(ECO_REPORTS) \
 		FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(PROJECT_DIR)/flow PIPIT_SDC=$(PROJECT_DIR)/constraints/func.sdc \
 		FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
 		openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(PROJECT_DIR)/flow/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 \
 		|| { tail -20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(VARIANTS)/$(ECO_FROM)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # One step again from the database that the step before it saved, e.g. make flow-redo-3_3_place_gp
 flow-redo-%:

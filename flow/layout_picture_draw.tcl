@@ -1,5 +1,7 @@
 gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Layers/Metal1" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::fit
-save_image -resolution 4.0 $::env(PICTURE_PNG)
+save_image -resolution 2.0 $::env(PICTURE_PNG)
