@@ -6,8 +6,8 @@ project's own settings in ``flow/config.mk`` and its own floorplan, macro, pin,
 scan and grid steps as hook scripts in ``flow/``. The scripts find every object
 by query (macros by master and instance name, ports by prefix, flops by their
 scan pin), so they follow the RTL without lists of full paths. This note covers
-synthesis through detailed placement. Constraints are in ``constraints/`` and
-the clock trunk in the trunk plan.
+synthesis through the ECO on the routed block. Constraints are in
+``constraints/`` and the clock trunk in the trunk plan.
 
 Running it
 ----------
@@ -38,9 +38,17 @@ again from the database before it.
      - scan enable tree, clock trunk and tree, timing repair (``4_cts.odb``)
    * - ``flow-grt``
      - global route with repair (``5_1_grt.odb``)
+   * - ``flow-route``, ``flow-final``
+     - detailed routing and fill (``5_route.odb``), then the final report and
+       GDS (``6_final.*``)
+   * - ``flow-eco``
+     - two rounds of repair of the routed block against its extraction, each
+       routed again, into the variants ``eco`` and ``eco2``
+       (``results/.../eco2/6_final.*`` is what sign-off reads)
    * - ``flow-clock``
-     - clock arrivals, skew and timing of ``CLOCK_DB`` (the global route by
-       default), one OpenROAD run a corner, into ``reports/clock_*``
+     - clock arrivals per branch, skew and timing of ``CLOCK_DB`` (the global
+       route by default, ``TIMING_SPEF`` for a routed one), one OpenROAD run a
+       corner, into ``reports/clock_*``
    * - ``flow-check``
      - ``scripts/check_placed.tcl`` on ``CHECK_DB`` (the global placement by
        default)
@@ -317,107 +325,75 @@ reaches 4,847 flops through an unsized ``sg13g2_buf_1`` tree that
 Clock tree
 ----------
 
-The ``clk_smp`` trunk and its branch roots are built by ``flow/trunk.tcl``
-before the tree builder runs (``PRE_CTS_TCL``, through ``flow/cts_pre.tcl``):
+The ``clk_smp`` trunk, the gates and the branch roots are built by
+``flow/trunk.tcl`` before the tree builder runs (``PRE_CTS_TCL``, through
+``flow/cts_pre.tcl``):
 
-* the four gates are moved to their planned positions, each with its enable
-  flop 12 um to the west;
 * one ``sg13g2_buf_16`` sits at each tap on the channel's centre line, at
   x = 150 (control), 715 (G_CAL), 1,461 (G_LOOKUP) and 2,300 um (G_MAIN and
-  G_PEAK);
+  G_PEAK), with a repeater at 1,090 um;
+* each gate is moved to its planned position, with its enable flop 12 um to
+  the west, and takes its tap's clock directly;
 * the ungated registers west of x = 1,100 um hang on a control branch from the
-  first tap, and the others, with the enable flops, on a branch from the
-  G_LOOKUP tap, each behind two or three ``sg13g2_dlygate4sd1_1`` that bring it
-  up to the gated branches;
-* each gate drives a register branch and an early spur, which carries the macro
-  clocks under G_CAL and G_LOOKUP and the DAC output flops under G_MAIN and
-  G_PEAK.
+  first tap and the others on one from the middle tap, each behind a few
+  ``sg13g2_dlygate4sd1_1`` that bring it up to the gated branches;
+* under each gate the registers are cut into parts by halves of their box (at
+  most 300 registers under G_CAL and G_LOOKUP, 500 under the drives), and each
+  part gets its own root ``sg13g2_buf_16`` beside the gate, behind a hub
+  buffer where there are more than four parts;
+* the macro clocks of G_CAL and G_LOOKUP take an early spur from the gate, and
+  the DAC output flops a root at their centre with one level of cluster
+  buffers, built here rather than by the tree builder.
 
-The tree builder gets only the branch nets (``-clk_nets`` in ``CTS_ARGS``),
-with clusters of 8 for the kit's fanout limit and 200 um between buffers, so
-it never buffers the trunk again. After the tree, ``flow/cts_post.tcl`` splits
-any clock net that still has more than eight loads (the ``clk_obs`` root had
-16), sets ``::clock_tree_built``, reads the SDC again (``PIPIT_SDC``) so that
-the port budgets take the tree's mean arrival, and repairs setup and hold with
-a hold margin of 0.1 ns.
+``flow/trunk.tcl`` appends the branch nets to ``CTS_ARGS`` (``-clk_nets``), so
+the tree builder buffers only those, with clusters of 8 for the kit's fanout
+limit and 200 um between buffers. The tree builder moves the root of each net
+it is given to the centre of the net's sinks, which left a gate driving a few
+hundred um of wire. ``flow/cts_post.tcl`` therefore puts every root back
+beside its gate, splits any clock net that still has more than eight loads,
+sets ``::clock_tree_built``, reads the SDC again (``PIPIT_SDC``) so that the
+port budgets take the tree's mean arrival, repairs setup and hold with a hold
+margin of 0.1 ns, and gives each SRAM input that is still short of hold its own
+delay cells (``flow/macro_hold.tcl``). The last step runs again after global
+routing (``flow/global_route_post.tcl``).
 
 The scan enable tree is rebuilt in the same hook (``flow/scan_enable.tcl``).
 Placement leaves ``scan_en`` free with the west port budget, and
 ``repair_design`` drove its 4,851 pins through 871 ``sg13g2_buf_1`` with slews
-up to 1.7 ns, which showed as -3.85 ns in the ORFS reports. The hook removes
-that tree and builds one from the pins up: groups of at most eight pins by
-location, with 607 ``sg13g2_buf_2``, 76 ``sg13g2_buf_4``, 10 ``sg13g2_buf_8``
-and 2 ``sg13g2_buf_16``. The SDC is unchanged. After global routing the worst
-scan enable path has 0.94 ns of slack at slow in the flow's view, where the
-enable takes the port budget.
+up to 1.7 ns. The hook removes that tree and builds one from the pins up:
+groups of at most eight pins by location, with ``sg13g2_buf_2`` at the leaves
+and larger buffers above.
 
-First clock tree
-----------------
+Clock figures are judged on extracted parasitics. The first reports of the
+tree read ``route.guide`` before estimating global-route parasitics, and
+``read_guides`` drops the routes held in the database, so the trunk's nets
+read a tenth of their wire capacitance and every arrival came out 0.4 to
+1.0 ns early (runs/route-1.rst). ``make clocks`` and ``flow-clock`` now read
+the database's own routes or a SPEF.
 
-Two passes were run from the same ``3_place.odb`` on 6 threads. The first put
-a ``sg13g2_buf_16`` every 250 um along the trunk, as planned (CTS step 7.1
-minutes, global route 7.5). The second, kept here, puts one at each tap (CTS
-step 4.0 minutes, global route 8.6). Figures are for the second pass, in
-single-corner runs of ``flow-clock``, with placement parasitics after the
-tree and global-route parasitics after global routing. ``flow-clock`` reads the
-SDC without ``PIPIT_FLOW``, so ``scan_en`` and ``scan_mode`` are held as in the
-functional mode.
+Routing and ECO
+---------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 15 15 15 15
+Global routing uses the layer adjustments of ``flow/global_route_pre.tcl``
+(Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15), and detailed routing runs
+on Metal2 to Metal5 with the flow's antenna repair. The rows are then filled
+with plain fill cells, since the kit's decap cells break M1.b.
 
-   * - figure
-     - CTS, slow
-     - CTS, fast
-     - route, slow
-     - route, fast
-   * - setup WNS / TNS (ns)
-     - -0.84 / -32.5
-     - met
-     - met
-     - met
-   * - hold worst slack (ns)
-     - +0.11
-     - +0.10
-     - -0.30
-     - -0.19
-   * - ``clk_smp`` insertion, registers (ns)
-     - 2.00 to 2.87
-     - 0.88 to 1.50
-     - 1.20 to 2.01
-     - 0.51 to 0.99
-   * - ``clk_obs`` insertion (ns)
-     - 0.54 to 0.71
-     - 0.24 to 0.32
-     - 0.56 to 0.71
-     - 0.25 to 0.31
-
-Global routing ends with no overflow (18.4% of the Metal2 to Metal5 capacity
-used, 3.28 m of wire). In its own run with both corners loaded, ORFS's
-repair ends at -0.12 ns setup on ``dac_valid`` (118 endpoints, -1.3 ns TNS)
-and meets hold with the 0.1 ns margin. The single-corner reports instead
-show hold misses of up to 0.30 ns on SRAM inputs (``u_main_table`` ``A_DIN[5]``
-and ``A_DIN[3]``, ``REC_IQ`` ``B_ADDR``), so hold is not yet closed.
-
-Against the clock targets at the slow corner after global routing:
-
-* insertion is at most 2.01 ns on ``clk_smp`` and 0.71 ns on ``clk_obs``,
-  inside 2.7 ns;
-* the registers of ``clk_smp`` spread over 0.82 ns and, with the early macro
-  clocks, over 1.15 ns (``report_clock_skew``), against 0.7 ns;
-* under the gates the registers spread over 0.53 ns (G_CAL, a miss), 0.27 ns
-  (G_LOOKUP), 0.29 ns (G_MAIN) and 0.27 ns (G_PEAK), and ``clk_obs`` over
-  0.15 ns, against 0.5 ns;
-* the macro spurs under G_CAL and G_LOOKUP sit 0.4 to 0.55 ns ahead of the
-  earliest register of their gate;
-* every gate is 0.20 to 0.52 ns early against its plan (trunk plan);
-* the main output flops are at 1.37 ns and the peak ones at 1.78 ns, against
-  1.7 ns;
-* 4,485 of the 4,792 ``clk_smp`` flops (93.6%) are gated.
-
-Two causes stand out. The tree builder moves each branch root to the centre of
-its sinks, so the G_MAIN and G_PEAK roots ended 250 um from their gates, and
-the peak gate takes 0.53 ns against 0.28 ns for the main one. The trunk is
-also routed on Metal2 to Metal5 rather than on Metal5 alone, because nothing
-yet holds it there.
+The flow's own repair works on estimated parasitics, and the extraction found
+long nets that it had not seen: cells that the placer put across a macro row
+from their loads, routed round it (an ``xor2_1`` into 327 fF with 4.2 ns of
+slew). ``make flow-eco`` (``flow/eco.tcl``) therefore repairs the routed
+database against its own extraction, in two rounds. Each round loads both
+corners, extracts with the kit's rules and scales the capacitance by 1.12 and
+0.88 as sign-off does, repairs slew and capacitance, puts a strong buffer
+beside the driver of every net still over a limit, buffers each clock net on
+which a register's clock pin sees more than 0.22 ns of slew at slow (sign-off
+holds clock pins to 150 ps at typical), repairs setup and then hold with
+0.05 ns margins, mends the SRAM inputs, legalizes, removes every wire and
+routes again along the guides (buffers on a routed net leave diagonal jumpers
+that the detailed router refuses), repairs antennas, fills, and writes the
+result as the fill stage of its variant, ``eco`` and then ``eco2``. ORFS then
+writes that variant's final report, database and GDS, and sign-off reads
+``eco2``. The second round mends what the first round's routing moved. Hold,
+electrical and clock slew shrink from round to round, but the full reroute
+also moves the worst setup paths (runs/final-2.rst).

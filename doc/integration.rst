@@ -160,18 +160,22 @@ to it and must come out of the chip's own share.
    * - figure
      - ``VDD``
      - ``VSS``
-   * - static IR drop, routed block, from the feed points above
+   * - static IR drop, final layout (run final-2), from the feed points above
+     - 0.28% (3.41 mV)
+     - 0.14% (1.67 mV)
+   * - static IR drop, first routed layout (run route-1)
      - 0.119% (1.43 mV)
      - 0.126% (1.51 mV)
 
-The drop was measured by the sign-off power and IR checks on the routed
-database, at the typical corner (1.20 V, 25 C), with the power of the bench's
-workload run over its whole length (116 mW, of which 34 mW is clock and 25 mW
-the SRAMs). The netlist written from that database names 697 nets exactly like
-an instance, which the netlist reader refuses, so those nets were renamed in a
-copy of the database before the checks.
+The drop was measured by the sign-off power and IR checks at the typical
+corner (1.20 V, 25 C), with the power of the bench's workload run over its
+whole length (116.3 mW in run final-2, of which 34.2 mW is clock and 24.8 mW
+the SRAMs). The worst points of the final layout lie among the clock buffers
+of the drive column and the lookup band. The first routed layout named 697
+nets exactly like an instance, so its checks read a copy with those names
+changed.
 
-The figure hardly depends on the chip's pitch. With TopMetal2 straps four
+On the first routed layout the figure hardly depended on the chip's pitch. With TopMetal2 straps four
 times as far apart (302.4 um, 196 feed points on ``VDD`` and 165 on ``VSS``)
 the same checks gave 0.120% and 0.132%, so the drop lies in the block's own
 grid below TopMetal1.
@@ -198,12 +202,12 @@ Clocks
    * - insertion delay limit, slow corner
      - 2.7 ns
      - 2.7 ns
-   * - insertion delay, routed, slow corner
-     - to be entered
-     - to be entered
-   * - insertion delay, routed, fast corner
-     - to be entered
-     - to be entered
+   * - insertion delay, routed, slow corner (run final-2)
+     - 2.65 ns
+     - 0.73 ns
+   * - insertion delay, routed, fast corner (run final-2)
+     - 1.31 ns
+     - 0.32 ns
    * - gating
      - four regional gates and an ungated control branch
      - none

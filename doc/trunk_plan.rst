@@ -24,6 +24,13 @@ apart, routed on Metal5. Metal5 in the channel carries no supply strap,
 because the grid puts Metal5 only over the macros. Each buffer drives the next
 one and at most three taps, so the cell's fanout limit of 8 is never reached.
 
+As built, one ``sg13g2_buf_16`` sits at each tap, with one repeater at
+x = 1,090 um, because a buffer every 250 um put the drive column tap 0.5 ns
+behind its plan. The router does not hold the trunk to Metal5. One build
+routed the 750 um segment to the middle tap 2.8 mm round the crowded Metal5
+of the channel, which put every later tap 0.35 ns late (runs/final-1.rst).
+The repeater halves that segment.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 16 16 38
@@ -69,42 +76,45 @@ tree must hold within 150 ps. The output arrival adds the gate's own delay
      - position (x, y)
      - planned CLK (ns)
      - planned GCLK (ns)
-     - measured CLK (ns)
+     - measured CLK, slow / fast (ns)
      - branches
    * - G_CAL
      - (715, 769)
      - 0.45
      - 0.70
-     - 0.25
+     - 0.39 / 0.17
      - north and south along the west channel into both LMS bands, to CAP
        port B, and east to port A of LIVE and NEXT
    * - G_LOOKUP
      - (1,461, 769)
      - 0.75
      - 1.00
-     - 0.37
+     - 0.76 / 0.35
      - north and south along the middle channel into both lookup bands, and
        west along the trunk to the vectoring CORDIC
    * - G_MAIN
      - (2,318, 800)
      - 1.00
      - 1.25
-     - 0.48
+     - 0.95 / 0.45
      - north into the main drive, with a short branch to the output flops
    * - G_PEAK
      - (2,318, 738)
      - 1.00
      - 1.25
-     - 0.48
+     - 0.95 / 0.45
      - south into the peak drive, with a short branch to the output flops
 
-The measured figures come from the first clock tree pass after global
-routing (``5_1_grt.odb``), at the slow corner with global-route parasitics, as
-reported by ``make -f flow/flow.mk flow-clock``. Every gate is early against
-its plan, by 0.20 ns (G_CAL) to 0.52 ns (G_MAIN, G_PEAK). That pass puts one
-``sg13g2_buf_16`` at each tap. With one every 250 um, as planned, the gates
-measured 0.37, 0.59 and 0.80 ns, but the leaves were then 0.3 to 0.4 ns later
-and the peak output flops reached 2.1 ns.
+The measured arrivals are from ``make clocks`` on the final database (run
+final-2, after the second ECO round), on the sign-off run's extracted
+parasitics at each corner. The fast-corner plan of each gate is its slow
+figure times 0.52, the fast-to-slow delay ratio of ``sg13g2_buf_16`` at the
+trunk's slew and load: 0.23 ns for G_CAL, 0.39 ns for G_LOOKUP and 0.52 ns for
+G_MAIN and G_PEAK. Every gate is within 70 ps of its plan at both corners. The
+gates take their taps directly. The delay cells that were once put ahead of
+them had been sized on global-route estimates that read the trunk far too fast
+(runs/route-1.rst), and with extraction they made every gate 0.26 to 0.38 ns
+late.
 
 Leaf arrivals
 -------------
@@ -123,37 +133,45 @@ under any one gate against the 0.5 ns target.
    * - sinks
      - planned (ns)
      - limit (ns)
-     - measured (ns)
+     - measured, slow (ns)
    * - DAC output flops (``u_main_drive``, ``u_peak_drive``)
      - 1.60
      - 1.70
-     - 1.34 to 1.37 (main), 1.74 to 1.78 (peak)
+     - 1.83 to 1.87 (main), 1.84 to 1.89 (peak)
    * - LIVE and NEXT port B clocks (G_LOOKUP)
      - 1.60
      - read flops
-     - 0.99
+     - 1.85 to 1.89
    * - port A clocks, UPD, REC and CAP port B (G_CAL)
      - 1.60
      - read flops
-     - 0.96 to 1.09
+     - 1.73 to 1.77
    * - control branch registers, gate enable flops
      - 1.90
      - 2.30
-     - 1.20 to 1.70
+     - 1.86 to 2.42
    * - G_LOOKUP registers, including the lookup read flops
      - 2.00
      - 2.30
-     - 1.54 to 1.81
+     - 2.05 to 2.67
    * - G_CAL registers, including the UPD and record read flops
      - 2.00
      - 2.30
-     - 1.41 to 1.94
+     - 1.66 to 2.62
    * - G_MAIN and G_PEAK registers other than the output flops
      - 2.00
      - 2.30
-     - 1.45 to 1.63 (main), 1.82 to 2.01 (peak)
+     - 1.86 to 2.31
 
-The measured column is from the same run as the gate arrivals.
+The measured column is from ``make -f flow/flow.mk flow-clock`` on the same
+database with the slow SPEF of the sign-off run. The registers of ``clk_smp``
+span 1.72 to 2.65 ns in ``make clocks`` (0.93 ns against 0.7), and two gates
+miss the 0.5 ns target: G_CAL (0.93 ns) and G_LOOKUP (0.55 ns). Six of the
+eight parts under G_CAL spread by 0.15 ns or less and sit between 1.66 and
+1.91 ns. The other two, where the middle channel crosses the trunk channel,
+reach 2.42 and 2.62 ns, because the tree builder's nets there were routed
+round the crowded crossing. The DAC output flops arrive about 0.2 ns later
+than planned, and ``dac_valid`` misses its output budget by 66 ps at slow.
 
 Every macro clock is planned 0.4 ns ahead of the registers that drive its
 inputs and no later than its read flops. The early clock shortens the read

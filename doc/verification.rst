@@ -328,6 +328,62 @@ Mutant 9 (bit 8 of the imaginary sum inverted) shifted the sum by less than
 one step of ``CAL_PEAK`` in random cases. ``cal_constant`` catches it, with
 ``CAL_PEAK`` one above the model's.
 
+Project checks
+--------------
+
+The sign-off command does not measure the items below, so the project checks them with short scripts of
+its own. Each exits non-zero on a miss and on anything it could not measure, and each was run once on a
+bad input to see it fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - check
+     - what it holds
+     - seen to fail on
+   * - ``make fourstate`` (``scripts/fourstate.sh``)
+     - Icarus, four-state: no control output unknown after either reset
+     - the RTL with the reset of ``up_status_valid``, ``up_ready`` and ``dac_valid`` removed
+   * - ``make scan`` (``scripts/scan_shift.sh``)
+     - flat shift of a pattern through every chain of a database, each returning after exactly its length
+     - a chain cut after flop 342, and a scan enable tied low
+   * - ``make flow-check`` (``scripts/check_placed.tcl``)
+     - floorplan, macros, channels, pins, grid, chains on one clock each, utilization
+     - a database with ``M_NEXT`` turned from MX to R0
+   * - ``make clocks`` (``scripts/clock_check.sh``)
+     - at slow and fast, one OpenROAD session each: insertion at most 2.7 ns on each clock; skew over
+       the flops of ``clk_smp`` at most 0.7 ns, under each gate and in ``clk_obs`` at most 0.5 ns; each
+       gate's clock pin within 150 ps of its plan; at least 85% of ``clk_smp`` flops gated
+     - see below
+
+The skew figures are taken over flip-flops. The macro clocks are planned 0.4 ns ahead of their input
+registers, so they are reported beside the figure but not judged. The DAC output flops are judged with
+the rest. The fast-corner plan of each gate is its slow figure times 0.52, the fast-to-slow delay ratio of
+``sg13g2_buf_16`` at the trunk's slew and load (``scripts/clock_plan.tcl``).
+
+The clock checks take their defects as options, which change only the OpenROAD session. They were run on
+the global-route database of the first clock tree (cts-1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - option
+     - result
+   * - ``--move-gate G_CAL:0.5`` (plan moved by 0.5 ns)
+     - gate arrival fails at both corners (-0.611 ns slow, -0.578 ns fast)
+   * - ``--delay clk_obs_regs:4`` (four buffers added)
+     - ``clk_obs`` insertion fails (3.229 ns at slow, from 0.751)
+   * - ``--delay clk_main_output:1``
+     - G_MAIN skew fails (0.567 ns at slow, from 0.454)
+   * - ``--detach clk_cal_tree``
+     - 1,889 clock pins without arrival, G_CAL skew has no pins, share 54.1%: all fail
+   * - ``--bypass G_CAL``
+     - gated share fails (54.1%) at both corners
+   * - the placed database ``3_place.odb`` (no tree)
+     - insertion, every gated skew and every gate arrival fail at both corners
+
 What is not checked
 -------------------
 

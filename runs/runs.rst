@@ -52,3 +52,30 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 0 (global route)
      - not run
      - 
+   * - route-1
+     - 336d60a
+     - detailed route, GDS, whole sign-off
+     - -0.56 (signed off, extracted)
+     - 
+     - -0.018 fast
+     - 0
+     - clean
+     - 
+   * - final-1
+     - 4f975c3
+     - clean build to GDS, ECO, whole sign-off
+     - -0.53 (``dac_valid``)
+     - 
+     - -0.216 fast
+     - 0
+     - clean
+     - 818,390
+   * - final-2
+     - 4f975c3 to GDS, 0bb0ec0 for the ECO rounds
+     - repeater, two ECO rounds, whole sign-off, project checks
+     - -0.72
+     - 
+     - -0.026 fast
+     - 0
+     - clean
+     - 

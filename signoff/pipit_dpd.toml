@@ -1,4 +1,4 @@
-include = "signoff/pipit_dpd.limits.toml"
+include = ["signoff/pipit_dpd.limits.toml", "signoff/pipit_dpd.power.toml"]
 design = "design.json"
 
 # The specification plans about 33,000 cells; the locked "cells" reads 66,000, so the size bar is
@@ -8,11 +8,15 @@ size_ratio = 0.75
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/pipit_dpd/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/pipit_dpd/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/pipit_dpd/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/pipit_dpd/eco2/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/pipit_dpd/eco2/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
 
 [[mode]]
 name = "func"
@@ -22,14 +26,38 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[timing.offset]]
+name = ["u_main_drive/drive_*", "u_peak_drive/drive_*"]
+reason = "DAC output registers: the DAC budget counts from the clock at the block's pin, so these take the earliest clock under their gates (1.83 to 1.89 ns at slow, against 1.86 to 2.31 ns for the other drive registers) to leave the output delay room"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_smp_n", "rst_obs_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, synchronized on assertion and release"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_cal.request", "u_control.u_cal.request_tag", "u_control.u_capture.acknowledge",
+        "u_control.u_capture.acknowledge_fail", "u_control.u_capture.acknowledge_tag"]
+reason = "capture handshake between clk_smp and clk_obs: request and tag levels held until acknowledged, each through a two-flop synchronizer; the tag is read only after its request is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_cal.running", "u_control.u_capture.running"]
+reason = "each side's running flag, a level that changes once a capture, through a two-flop synchronizer on the other side"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# Outline at RTL freeze: 52% starting utilization as a 1.6:1 core, with the core-to-die margins
+[[goal]]
+figure = "die_width_um"
+max = 2480.64
+
+[[goal]]
+figure = "die_height_um"
+max = 1561.14
