@@ -38,8 +38,10 @@ electrical and clock slew do.
 Sign-off
 --------
 
-The run took 26 minutes with 8 jobs. Verdict SIGNOFF FAIL: slack, electrical and clocks failed, with the
-failing items since entered in signoff/pending; mutants open.
+The run took 26 minutes with 8 jobs. Verdict SIGNOFF FAIL: slack, electrical and clocks failed; mutants
+open. With those items entered in signoff/pending, a second whole run on the same database (6 jobs,
+29 minutes) ended in SIGNOFF OPEN: 26 passed (record included), open mutants, slack, clocks and
+electrical.
 
 .. code-block:: text
 

@@ -36,9 +36,10 @@ another run is named. Slow is 1.08 V and 125 C, fast 1.32 V and -40 C.
 | DRC, LVS, antenna, routing | clean | clean | met |
 
 The clock figures come from the project's own check (`make clocks`) on the sign-off run's extracted
-parasitics. The block is **not signed off**: the last whole `signoff run` (runs/final-2.rst) ends in
-SIGNOFF FAIL on slack, electrical and clocks, and every failing item is now a row in `signoff/pending`. The
-misses, with their figures and what limits them, are listed there and in runs/final-2.rst.
+parasitics. The block is **not signed off**. The whole `signoff run` on the final database ended in SIGNOFF
+FAIL on slack, electrical and clocks; with each failing item entered in `signoff/pending`, a second whole run
+on the same database ends in SIGNOFF OPEN (26 checks pass, record included). The misses, with their figures
+and what limits them, are listed there and in runs/final-2.rst.
 
 ## RTL freeze
 
