@@ -73,16 +73,186 @@ and no race with the design. Every cycle is checked:
 
 * ``dac_valid`` and the four drive words against the sample of cycle
   *k* - 2N - 9, or all zero when that cycle carried no sample
+* the four drive words at 0 whenever ``dac_valid`` is 0
 * ``up_status_valid`` in exactly the cycle five after each accepted packet and
   in no other, with ``up_status_error`` and the status word
-* in reset, ``up_ready``, ``up_status_valid`` and ``dac_valid`` at 0 from the
-  second edge after the fall, and ``up_ready`` rising at the third edge after
-  the release
+* ``up_ready`` at 1 until the second edge after ``rst_smp_n`` falls, at 0
+  from there until the third edge after the release, and at 1 again from then
+  on
 
-The drive of a sample is not checked while its table words are unknown: after
-a reset that may have cut a host write (until the bin is read back), and from
-600 cycles after ``CAL_START`` until the calibration has ended, because the
-cycle of each LMS write is not specified. ``dac_valid`` is checked throughout.
+A reset of ``clk_smp`` clears the pipeline at the second edge after the fall.
+The outputs of the two cycles before that edge are checked as in normal
+operation. From that edge until the first sample taken after the release has
+left, the bench expects ``dac_valid`` and the drive at 0, and it expects no
+status word until five cycles after the first packet taken after the
+release. After power-up it expects ``dac_valid`` at 0 in every cycle of the
+latency measurement but the one in which the single sample leaves.
+
+The drive of a sample is not compared while its table words are unknown: for
+a bin that was never written, after a reset that may have cut a host write
+(until the bin is read back), and from the first ``CAL_STATE`` read that shows
+the update until the calibration has ended, because the cycle of each LMS
+write is not specified. ``dac_valid`` is checked throughout. From 600 cycles
+after ``CAL_START`` until that read, the drive is compared with the tables as
+they stood before the calibration. A mismatch there is held, and it fails the
+run as soon as a ``CAL_STATE`` read of a later cycle shows the capture or the
+search, since no LMS write lands before the update. Each run prints how many
+drive samples it compared in this way. ``CAL_RESULT``, ``CAL_PEAK`` and
+``CAL_COUNT`` read while a calibration runs are judged in the same way against
+their old values, and a ``CAL_STATE`` read then must give 0x0000 or a state
+with the busy bit set.
+
+Unchecked cycles
+~~~~~~~~~~~~~~~~
+
+The table lists every class of cycle in which the bench leaves a port or part
+of one unchecked, or checks it only in part, with what the interface
+specification (Pipit-DPD interface) gives for it. There are no ``fb_``
+outputs, since every ``fb_`` port is an input. Rows marked *new* were
+unchecked before the checks above were added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - cycles
+     - specification
+     - bench
+   * - the first two cycles after ``rst_smp_n`` falls
+     - The reset acts from the second edge after the fall (Resets), so the
+       block runs on: drive of the sample of cycle *k* - 2N - 9, status five
+       cycles after each packet, ``up_ready`` at 1.
+     - *new*: every output checked as in normal operation
+   * - ``rst_smp_n`` low, from the second edge after the fall to the release
+     - ``up_ready``, ``up_status_valid`` and ``dac_valid`` at 0, drive
+       outputs cleared (Resets), and the drive words at 0 with ``dac_valid``
+       at 0 (Sample path). ``up_status`` and ``up_status_error`` have no
+       given reset value and are defined only with ``up_status_valid`` at 1
+       (Ports, Packets).
+     - ``up_ready``, ``up_status_valid`` and ``dac_valid`` as before; *new*:
+       the drive words at 0. ``up_status`` and ``up_status_error`` are not
+       checked because no value is defined.
+   * - from the release until the first sample taken after it has left, and
+       until five cycles after the first packet taken after it
+     - The pipeline was cleared and a transfer while ``up_ready`` is 0 is
+       ignored and gets no status word (Resets; Minimum length and the first
+       access), so ``dac_valid`` and the drive are 0 and
+       ``up_status_valid`` is 0.
+     - *new*: ``dac_valid``, drive and ``up_status_valid`` at 0 (before,
+       only the receive-slot case of ``reset_smp`` checked ``dac_valid``)
+   * - power-up, from the release through the latency measurement
+     - As after any release. The drive of the measured sample is undefined,
+       because the tables are undefined at power-up (Resets).
+     - *new*: ``dac_valid`` at 0 except in the one cycle in which the sample
+       leaves, drive at 0 with it, no status word. The measured drive is not
+       compared.
+   * - drive of a sample whose bin, or next bin below 511, was never written
+     - undefined (Resets)
+     - ``dac_valid`` only
+   * - drive after a reset that fell in the cycles of a host write, until the
+       bin is read back
+     - the old word or the new one (Resets)
+     - ``dac_valid`` only. The bench reads the bin back at once and compares
+       the drive from then on, so only the few random samples before the
+       read-back are left out.
+   * - drive from 600 cycles after ``CAL_START`` until ``CAL_STATE`` shows the
+       update
+     - Tables change only by host writes and by the update (Table update;
+       Lookup of a bin that is being written), so the drive is that of the
+       tables before the calibration.
+     - *new*: compared, and a mismatch fails once a later ``CAL_STATE`` read
+       shows the capture or the search
+   * - drive while the update runs, until the bench has seen its end
+     - The cycle of each LMS write is not specified (Table update), so the
+       words are undefined.
+     - ``dac_valid`` only
+   * - ``CAL_STATE`` read while a calibration may run
+     - [1:0] the step and [2] busy (Registers). The cycle of each step change
+       is not specified.
+     - *new*: 0x0000, 0x0004 or a step with the busy bit (before, only the
+       polling loops judged the value)
+   * - ``CAL_RESULT``, ``CAL_PEAK`` and ``CAL_COUNT`` read while a calibration
+       runs
+     - the values of the last completed calibration until the last update
+       lands (Registers; Table update)
+     - *new*: the old value, judged once a later ``CAL_STATE`` read shows the
+       capture or the search
+   * - result registers, table reads and ``CAL_START`` answered while the
+       bench does not know whether a calibration runs or whether the
+       ``clk_obs`` side is seen in reset (after an abandon, near an
+       ``rst_obs_n`` edge, in the first 20 cycles after an ``rst_smp_n``
+       release)
+     - one of two outcomes, such as ``BUSY`` or the word, or ``PEER_RESET``
+       or acceptance (Packets; Minimum length and the first access)
+     - presence of the status word, and for the result registers the error
+       flag. The tests that send ``CAL_START`` there judge the answer
+       themselves. No test sends a table read there.
+   * - the cycle in which an abandoned capture stops refusing with ``BUSY``
+       and shows its flag
+     - at most 40 cycles after the cause (Start and capture)
+     - read at least 40 cycles later
+   * - reads in flight when the end of ``BUSY`` after an update is seen
+     - accepted, with the final word (Packets, Requests on one resource)
+     - *new*: the final gain
+   * - after a stream, the status words of its last five cycles and the drive
+       of its last 2N + 9 cycles
+     - as in the stream. The words depend on tables that the stream wrote and
+       that the bench does not follow.
+     - *new*: presence of each status word and ``dac_valid``, drive at 0
+       where no sample was taken. The words are not compared because the
+       vectors end first. This leaves the drive of the last three probes of
+       the ``lookup`` stream unchecked.
+   * - ``scan_out``, every cycle
+     - low in the RTL, driven by the chains after scan insertion (Ports)
+     - not checked, apart from being known after reset, because the same runs
+       are repeated on the final netlist, in which ``scan_out`` carries the
+       last flop of each chain and has no value that the specification
+       gives. The scan shift simulation covers the chains.
+
+The new checks were each seen to fail once on a broken copy of the RTL in a
+scratch folder, built with the bench as the sign-off's bench check builds it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - check
+     - broken copy
+     - first failure
+   * - drive at 0 with ``dac_valid`` low
+     - drive output registers reset to 0x0001
+     - ``lookup``, cycle 14, in the power-up reset
+   * - the two cycles after the fall
+     - reset synchronizer asserting after its first flop
+     - ``reset_smp``, ``up_ready`` and ``dac_valid`` low in the second
+       cycle after the fall
+   * - drive at 0 after a release, and at power-up
+     - bin map sample flags reset to 1
+     - ``lookup``, ``dac_valid`` high after power-up; ``reset_both``,
+       ``dac_valid`` after each release
+   * - no status word after a release
+     - status delay line reset to a word in its last stage
+     - ``reset_both``, a status word in the cycles after each release
+   * - drive before the update
+     - peaking table written by every packet while a calibration runs
+     - ``workload`` and ``cal_lag0``, a peaking drive held and then judged
+       after a ``CAL_STATE`` read showed the search
+   * - ``CAL_STATE`` while a calibration runs
+     - busy bit read as 0
+     - ``workload``, ``CAL_STATE`` 0x0002
+   * - result registers while a calibration runs
+     - ``CAL_COUNT`` read as one more while busy
+     - ``packets``, judged after the next ``CAL_STATE`` read
+   * - reads in flight at the end of ``BUSY``
+     - peaking table reads refused for three cycles more
+     - ``cal_lag0`` and ``cal_half``, ``BUSY`` after the final gain
+   * - one ``dac_valid`` per sample at power-up
+     - drive valid held for two cycles
+     - ``lookup``, ``dac_valid`` high twice
+   * - status presence and ``dac_valid`` after a stream
+     - a bench copy that records the stream's samples and packets the wrong
+       way round
+     - ``lookup`` and ``rx_slot``, in the cycles after each stream
 
 A calibration is followed by polling ``CAL_STATE`` every 150 cycles, with a
 receive slot of one to four cycles between polls, until it shows the update
@@ -159,8 +329,9 @@ bench's reference. All twelve take about 3.5 s together at N = 10
        back packets, staging register with 16-bit packet pairs and half-word
        reads, ``up_status_error``, ``FLAGS`` with FIFO events in the cycle of
        the read and the one before, refusals in and after the record window
-       and during the search, ``PEER_RESET`` and ``RX_SLOT`` precedence while
-       ``clk_obs`` is in reset, flag 8
+       and during the search, the result registers read during the search,
+       ``PEER_RESET`` and ``RX_SLOT`` precedence while ``clk_obs`` is in
+       reset, flag 8
      - R2, S4 (case 4)
    * - ``+test=lookup``
      - every bin of both paths written while idle and looked up in traffic;
@@ -257,16 +428,24 @@ Mutants
 -------
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 more in
-control logic. The runs above catch 23 of the 30 and 17 of the 20, and the
-check replaced two control mutants that it proved equivalent. The bar for the
-first draw is 26 of 30, so that item stays open. The check's proof did not
-settle the survivors below as equivalent, and we found no input sequence that
-the specification allows in which any of them changes a port. The numbers are
-those of the latest draw.
+control logic. In the function run at 911be34 with the bench changes, the
+runs above catch 23 of the 30 and 17 of the 20. The check set one mutant of
+the first draw aside, because it changes only a RAM's idle pins, and replaced
+two control mutants that it proved equivalent. The bar for the first draw is
+26 of 30, so that item stays open. The numbers below are those of that run.
+
+The check's analysis does not settle the survivors. Its difference-tracing
+model, which lets a difference through every flop whose clock gate differs and
+through wide arithmetic, reaches a port from a start of zeros within two to
+four cycles for 1, 16 and 30 and within 12 to 31 cycles for 103, 12 and 17,
+and gives no answer in its time for 24, 25, 106 and 108. A frame there is
+therefore not an input sequence that fails. We found no input sequence that
+the specification allows in which any of them changes a port, and the wider
+checks of the bench (see Unchecked cycles) hold every cycle in which they act.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 32 60
+   :widths: 8 26 66
 
    * - mutant
      - change
@@ -277,48 +456,63 @@ those of the latest draw.
        clock runs then. It differs from the design only inside a reset with
        ``up_rx_slot`` high, where it closes G_PEAK, and every flop behind
        that gate clears from the reset without a clock edge. The reset test
-       holds ``up_rx_slot`` high through a reset, and no port changes.
+       holds ``up_rx_slot`` high through a reset, and the bench now checks the
+       drive at 0 in every cycle of it and until the first sample after the
+       release has left. The drive stays at 0.
    * - 16
      - G_PEAK enable stuck at 1
-     - The gate closes only when the peaking drive has drained to zero, so an
-       open gate loads the same zeros. It costs power and nothing else.
+     - The gate closes only when the peaking drive has drained, and a cycle
+       without sample enters with amplitude 0, so an open gate loads the same
+       zeros. The drive is now checked at 0 in every cycle without
+       ``dac_valid``, in slots and in resets, and shows nothing. It costs
+       power only.
    * - 30
      - lookup drain count never below 16
      - G_LOOKUP, G_MAIN and G_PEAK stay open through every receive slot. As
        for mutant 16, the pipelines only load zeros there.
    * - 12
      - REC_POL write-enable flop without reset
-     - A reset in the record window can make one more write into REC_POL at
-       the first edge of the reset. A calibration writes all 512 records
-       before it reads any, and a reset ends the one that was running, so
-       that word is never read.
+     - A reset in the record window can make one more write of zeros into
+       REC_POL at the first edge of the reset. A calibration writes all 512
+       records before it reads any, and a reset ends the one that was
+       running, so that word is never read. The calibrations started in the
+       first cycle after such a reset match the model.
    * - 17
      - bin map sample flags without reset
      - G_LOOKUP is open in reset and the clock runs, so zeros fill the five
-       stages within the 8 cycles of the shortest legal reset. Only a reset
-       shorter than the specified minimum would leave a stale flag to reach
-       ``dac_valid``.
+       stages within the 8 cycles of the shortest legal reset. A stale flag
+       could only reach ``dac_valid`` after a shorter reset than the
+       specified minimum. The bench now expects ``dac_valid`` at 0 from the
+       second edge after each fall until the first sample after the release
+       has left, with resets of exactly the minimum length, and sees none.
    * - 25
      - pass generator step count without reset
      - The count is replaced by zero at the start of every pass, before a
        read uses it. While idle it moves only the CAP address and the first and
-       last tags, which are ignored without a read.
+       last tags, which are ignored without a read. The drive is now compared
+       through the search as well, and is unchanged.
    * - 24
      - ``capturing`` also true in the update
      - During the update the record counter has stopped at 1,023, because
        the search alone takes about 32,000 cycles. The record window, the
        record writes and the request therefore stay off. The acknowledge
        flag stays set from the capture to the next accepted ``CAL_START``,
-       so a receive slot cannot abandon the update either.
+       so a receive slot cannot abandon the update either. The bench sends
+       every eighth table read of the update in a slot, and the update ends
+       as in the model.
    * - 103
      - peaking rotator sample flag stuck at 1 (control draw)
-     - The peaking drive's own sample flags only hold G_PEAK open.
-       ``dac_valid`` comes from the main drive.
+     - The peaking drive's own sample flags only hold G_PEAK open, and
+       ``dac_valid`` comes from the main drive. Without a sample the peaking
+       words are 0, which the new check of the drive with ``dac_valid`` low
+       confirms.
    * - 106
      - ``busy_tail`` stuck at 0, so G_CAL closes one edge earlier after a
        calibration (control draw)
      - The last update has landed by then, and G_CAL still gets the first
-       edge after the calibration. What the second edge would clear in the
+       edge after the calibration. A host table read opens G_CAL itself, and
+       the reads in flight when ``BUSY`` ends, which the bench now checks,
+       return the final gains. What the second edge would clear in the
        update pipeline is used only in an update, and the capture and search
        of the next calibration clear it first.
    * - 108
@@ -326,7 +520,9 @@ those of the latest draw.
      - After ``rst_obs_n`` falls the acknowledge drops one ``clk_obs`` edge
        later than in the design. By then the ``clk_smp`` side sees its peer
        in reset, which abandons a calibration in both, and the acknowledge
-       is low long before the peer's release crosses.
+       is low long before the peer's release crosses. The answers to
+       ``CAL_START`` near an ``rst_obs_n`` edge may be either outcome, and
+       the tests that judge them pass with the mutant.
 
 Mutants 1, 16 and 30 act on the regional clock gates alone, and 103 and 106
 on a gate enable alone. The sign-off bench sees only the ports, so they
@@ -461,7 +657,11 @@ What is not checked
   ``BUSY``, and from which ``FLAGS`` shows flags 4 to 9. The bench reads them
   at least 40 cycles later.
 * A receive slot inside the record window, which sets flag 5 alone.
-* Scan, which the scan shift simulation covers.
+* Scan, which the scan shift simulation covers, and ``scan_out`` at 0 in the
+  RTL (see Unchecked cycles).
+* The drive of the last three probes of the ``lookup`` stream, which leaves
+  after its vectors end. The generator would need a longer idle tail on that
+  stream.
 * The gates with ``scan_mode`` at 1, and at an N other than 10. The gate
   simulation runs the delivered N only.
 * ``clk_obs`` at a period other than that of ``clk_smp``.

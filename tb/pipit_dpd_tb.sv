@@ -94,12 +94,15 @@ module pipit_dpd_tb;
   localparam int S_VALUE = 2;     // status word, error flag and value
   localparam int S_ERROR = 3;     // status word and error flag
   localparam int S_ANY = 4;       // status word
+  localparam int S_STATE = 5;     // CAL_STATE while a calibration may run
+  localparam int S_OLD = 6;       // result register while a calibration runs: the old value until it ends
 
   // drive expectations
   localparam int D_NOCHECK = 0;
   localparam int D_ZERO = 1;      // dac_valid low, drive zero
   localparam int D_VALID = 2;     // dac_valid high
   localparam int D_VALUE = 3;     // dac_valid high and the drive
+  localparam int D_PENDING = 4;   // as D_VALUE, judged once no LMS write can have landed
 
   // calibration as the bench knows it
   localparam int CAL_IDLE = 0;
@@ -122,6 +125,7 @@ module pipit_dpd_tb;
   int    latency = 33;
   int    errors = 0;
   int    drives_checked = 0;
+  int    drives_pending = 0;
   int    statuses_checked = 0;
 
   // CLOCKS
@@ -285,6 +289,19 @@ module pipit_dpd_tb;
   bit          upd_known [2][BINS];
   bit          lookups_unknown = 1'b0;
 
+  // The update's writes land in cycles that are not specified, but none lands before CAL_STATE
+  // shows the update. Drives looked up after a CAL_START are compared at once, and a mismatch
+  // counts as soon as a CAL_STATE read shows that its lookup came before the update.
+  bit          lookups_pending = 1'b0;
+  int          lookups_before_update = -1;   // last sample cycle known to read unchanged tables
+  int          pending_mismatch = -1;        // sample cycle of the first mismatch not yet judged
+  string       pending_message;
+
+  // Likewise a result register read while a calibration runs
+  int          state_before_update = -1;     // last cycle in which CAL_STATE showed the capture or the search
+  int          pending_result = -1;
+  string       pending_result_message;
+
   typedef struct {
     int          land;
     int          path;
@@ -414,7 +431,7 @@ module pipit_dpd_tb;
     for (int k = 0; k < RING; k++) begin
       record_valid[k] = 1'b0;
       drive_kind[k] = D_NOCHECK;
-      status_kind[k] = S_NOCHECK;
+      status_kind[k] = S_NONE;
     end
   endtask
 
@@ -427,12 +444,48 @@ module pipit_dpd_tb;
     pending_writes.delete();
   endtask
 
+  task automatic tables_settled();
+    lookups_unknown = 1'b0;
+    lookups_pending = 1'b0;
+    lookups_before_update = -1;
+    pending_mismatch = -1;
+    state_before_update = -1;
+    pending_result = -1;
+  endtask
+
+  // A CAL_STATE read of cycle t that shows the capture or the search
+  task automatic no_update_before(input int t);
+    int last_sample;
+    if (t > state_before_update) state_before_update = t;
+    if (pending_result >= 0 && pending_result < t) begin
+      fail($sformatf("packet of cycle %0d, before the update: %s", pending_result,
+                     pending_result_message));
+      pending_result = -1;
+    end
+    if (!lookups_pending) return;
+    last_sample = t - iterations - 5;
+    if (last_sample > lookups_before_update) lookups_before_update = last_sample;
+    if (pending_mismatch >= 0 && pending_mismatch <= lookups_before_update) begin
+      fail($sformatf("sample of cycle %0d, before the update: %s", pending_mismatch, pending_message));
+      pending_mismatch = -1;
+    end
+  endtask
+
+  // The outputs of the first two cycles after the fall are still those of normal operation.
+  // From the second edge the pipeline is cleared, so nothing in flight leaves.
   task automatic smp_reset_fall();
     rst_smp_n = 1'b0;
     smp_fall_edge = smp_edge;
     smp_reset_seen = 1'b1;
     checks_on = 1'b0;
-    clear_rings();
+    for (int k = 0; k < RING; k++) begin
+      record_valid[k] = 1'b1;
+      record_sample[k] = 1'b0;
+      if (k != (smp_fall_edge + 1) % RING && k != (smp_fall_edge + 2) % RING) begin
+        drive_kind[k] = D_ZERO;
+        status_kind[k] = S_NONE;
+      end
+    end
     forget_pending_writes();
   endtask
 
@@ -511,17 +564,22 @@ module pipit_dpd_tb;
     int status_expected;
     slot = t % RING;
 
-    // Reset behaviour at the ports
+    // Reset behaviour at the ports. Until the second edge after a fall the block runs on.
     if (!rst_smp_n && int'(smp_edge) - smp_fall_edge >= 2) begin
       if (up_ready !== 1'b0 || up_status_valid !== 1'b0 || dac_valid !== 1'b0)
         fail($sformatf("in reset: up_ready %b up_status_valid %b dac_valid %b", up_ready,
                        up_status_valid, dac_valid));
-    end
-    if (rst_smp_n && smp_reset_seen) begin
+    end else if (smp_reset_seen) begin
       if (int'(smp_edge) - smp_release_edge < 3 && up_ready !== 1'b0)
         fail("up_ready high before the third edge after the release");
       if (int'(smp_edge) - smp_release_edge >= 3 && up_ready !== 1'b1)
-        fail("up_ready low after the third edge after the release");
+        fail(rst_smp_n ? "up_ready low after the third edge after the release" :
+                         "up_ready low before the second edge after the fall");
+    end
+    if (dac_valid !== 1'b1 && !drive_is_zero())
+      fail($sformatf("drive %04h %04h %04h %04h with dac_valid %b", dac_main_i, dac_main_q,
+                     dac_peak_i, dac_peak_q, dac_valid));
+    if (rst_smp_n && smp_reset_seen) begin
       if (int'(smp_edge) - smp_release_edge >= 1 &&
           $isunknown({up_ready, up_status, up_status_valid, up_status_error, dac_main_i, dac_main_q,
                       dac_peak_i, dac_peak_q, dac_valid, scan_out}))
@@ -558,9 +616,33 @@ module pipit_dpd_tb;
                          value_expected[15:0], up_status_error));
         end
       end
+      S_STATE: begin
+        if (up_status_valid !== 1'b1 || up_status_error !== 1'b0) begin
+          fail($sformatf("CAL_STATE read answered with valid %b, error %b", up_status_valid,
+                         up_status_error));
+        end else if (up_status > 16'h0007 || (up_status != 0 && up_status[2] !== 1'b1)) begin
+          fail($sformatf("CAL_STATE %04h while a calibration runs", up_status));
+        end else if (up_status == 16'h0005 || up_status == 16'h0006) begin
+          no_update_before(t - 5);
+        end else if (up_status == 16'h0007 && lookups_pending) begin
+          lookups_pending = 1'b0;
+          lookups_unknown = 1'b1;
+        end
+      end
+      S_OLD: begin
+        if (up_status_valid !== 1'b1 || up_status_error !== 1'b0) begin
+          fail($sformatf("result register read answered with valid %b, error %b", up_status_valid,
+                         up_status_error));
+        end else if (up_status !== status_value[slot][15:0] && pending_result < 0) begin
+          pending_result = t - 5;
+          pending_result_message = $sformatf("result register %04h, expected %04h", up_status,
+                                             status_value[slot][15:0]);
+          if (pending_result < state_before_update) no_update_before(state_before_update);
+        end
+      end
       default: ;
     endcase
-    if (!stream_active) status_kind[slot] = S_NOCHECK;
+    status_kind[slot] = S_NOCHECK;
 
     // Drive
     kind = stream_active ? stream_drive_kind : drive_kind[slot];
@@ -571,23 +653,31 @@ module pipit_dpd_tb;
                          dac_valid, dac_main_i, dac_main_q, dac_peak_i, dac_peak_q));
       D_VALID:
         if (dac_valid !== 1'b1) fail("dac_valid low where a sample is due");
-      D_VALUE: begin
+      D_VALUE, D_PENDING: begin
         int expected [4];
+        string message;
         for (int k = 0; k < 4; k++)
           expected[k] = stream_active ? stream_drive[k] : drive_value[slot][k];
-        drives_checked++;
         if (dac_valid !== 1'b1) begin
           fail("dac_valid low where a sample is due");
         end else if (dac_main_i !== expected[0][15:0] || dac_main_q !== expected[1][15:0] ||
                      dac_peak_i !== expected[2][15:0] || dac_peak_q !== expected[3][15:0]) begin
-          fail($sformatf("drive %04h %04h %04h %04h, expected %04h %04h %04h %04h",
-                         dac_main_i, dac_main_q, dac_peak_i, dac_peak_q, expected[0][15:0],
-                         expected[1][15:0], expected[2][15:0], expected[3][15:0]));
+          message = $sformatf("drive %04h %04h %04h %04h, expected %04h %04h %04h %04h",
+                              dac_main_i, dac_main_q, dac_peak_i, dac_peak_q, expected[0][15:0],
+                              expected[1][15:0], expected[2][15:0], expected[3][15:0]);
+          if (kind == D_VALUE || t - latency <= lookups_before_update) begin
+            fail(message);
+          end else if (pending_mismatch < 0) begin
+            pending_mismatch = t - latency;
+            pending_message = message;
+          end
         end
+        if (kind == D_VALUE) drives_checked++;
+        else drives_pending++;
       end
       default: ;
     endcase
-    if (!stream_active) drive_kind[slot] = D_NOCHECK;
+    drive_kind[slot] = D_NOCHECK;
   endtask
 
   // PACKET MODEL
@@ -638,10 +728,13 @@ module pipit_dpd_tb;
           CAL_DELAY: expect_status(t, S_VALUE, 0, reg_cal_delay);
           CAL_STEP: expect_status(t, S_VALUE, 0, reg_cal_step);
           PEAK_START: expect_status(t, S_VALUE, 0, reg_peak_start);
-          CAL_STATE: expect_status(t, cal_mode == CAL_IDLE ? S_VALUE : S_ERROR, 0, 0);
-          CAL_RESULT: expect_status(t, cal_mode == CAL_IDLE ? S_VALUE : S_ERROR, 0, cal_result);
-          CAL_PEAK: expect_status(t, cal_mode == CAL_IDLE ? S_VALUE : S_ERROR, 0, cal_peak);
-          CAL_COUNT: expect_status(t, cal_mode == CAL_IDLE ? S_VALUE : S_ERROR, 0, cal_count);
+          CAL_STATE: expect_status(t, cal_mode == CAL_IDLE ? S_VALUE : S_STATE, 0, 0);
+          CAL_RESULT: expect_status(t, cal_mode == CAL_IDLE ? S_VALUE : busy ? S_OLD : S_ERROR, 0,
+                                    cal_result);
+          CAL_PEAK: expect_status(t, cal_mode == CAL_IDLE ? S_VALUE : busy ? S_OLD : S_ERROR, 0,
+                                  cal_peak);
+          CAL_COUNT: expect_status(t, cal_mode == CAL_IDLE ? S_VALUE : busy ? S_OLD : S_ERROR, 0,
+                                   cal_count);
           FLAGS: begin
             expect_status(t, flags_known ? S_VALUE : S_ERROR, 0, flags);
             flags = 0;
@@ -738,7 +831,7 @@ module pipit_dpd_tb;
       path_drive(envelope, angle, index, lookup_table[path][bin],
                  bin < BINS - 1 ? lookup_table[path][bin + 1] : 32'h0,
                  values[2 * path], values[2 * path + 1]);
-    drive_kind[out] = D_VALUE;
+    drive_kind[out] = lookups_pending ? D_PENDING : D_VALUE;
     for (int k = 0; k < 4; k++) drive_value[out][k] = values[k];
   endtask
 
@@ -756,15 +849,22 @@ module pipit_dpd_tb;
     up_q = word_q[15:0];
     up_rx_slot = slot;
     dac_fifo_status = fifo;
-    if (stream_active) return;
 
+    // A reset clears whatever enters in its first two cycles
     accepted = up_ready === 1'b1 && valid;
-    sample = accepted && !packet && !slot;
-    record_valid[slot_index] = checks_on;
+    sample = checks_on && accepted && !packet && !slot;
+    record_valid[slot_index] = 1'b1;
     record_sample[slot_index] = sample;
     record_i[slot_index] = signed16(word_i);
     record_q[slot_index] = signed16(word_q);
-    status_kind[(t + 5) % RING] = checks_on ? S_NONE : S_NOCHECK;
+    status_kind[(t + 5) % RING] = S_NONE;
+
+    // Stream packets are judged from the vectors, and only their presence after the stream ends
+    if (stream_active) begin
+      if (accepted && packet) status_kind[(t + 5) % RING] = S_ANY;
+      compute_drive(t - iterations - 2);
+      return;
+    end
 
     if (!checks_on && accepted && packet && word_i[15:12] == TABLE_WRITE) begin
       lookup_known[word_i[9]][word_i[8:0]] = 1'b0;
@@ -788,7 +888,7 @@ module pipit_dpd_tb;
       end else if (offset > 512 && slot && offset < 600 + reg_cal_delay) begin
         fail("bench: slot near the end of a capture");
       end else if (offset == 600) begin
-        lookups_unknown = 1'b1;
+        lookups_pending = 1'b1;
       end
     end
     if (cal_mode == CAL_UNSURE && t >= cal_unsure_until) cal_mode = CAL_IDLE;
@@ -970,7 +1070,10 @@ module pipit_dpd_tb;
     int start;
     int found;
     datapath_ready = 1'b0;
-    idle(50);
+    for (int k = 0; k < 50; k++) begin
+      step();
+      if (seen_dac_valid[cycle % RING]) fail("dac_valid high after power-up with no sample");
+    end
     sample(12000, -5000);
     start = cycle;
     found = 0;
@@ -985,7 +1088,10 @@ module pipit_dpd_tb;
     latency = found;
     iterations = (found - 9) / 2;
     $display("latency %0d cycles, N = %0d", latency, iterations);
-    idle(latency + 4);
+    for (int k = 0; k < latency + 4; k++) begin
+      step();
+      if (seen_dac_valid[cycle % RING]) fail("dac_valid high twice for one sample");
+    end
     datapath_ready = 1'b1;
     check_reference();
   endtask
@@ -1216,8 +1322,14 @@ module pipit_dpd_tb;
         fail($sformatf("first table read after the update gave %04h (error %b), expected %04h",
                        value, error, final_word[31:16]));
 
-      // The read of cycle - 5 was answered, so every write had landed by then
+      // The read of cycle - 5 was answered, so every write had landed by then, and the reads
+      // still in flight return the final gains
       done = cycle;
+      for (int later = k - 4; later <= k; later++) begin
+        address = later % 2 ? case_data[12] : case_data[11];
+        final_word = case_data['h410 + address];
+        expect_status(cycle - k + later, S_VALUE, 0, final_word[31:16]);
+      end
       case_completed();
       idle(6);
       return;
@@ -1238,7 +1350,7 @@ module pipit_dpd_tb;
         lookup_known[path][bin] = 1'b1;
         upd_known[path][bin] = 1'b1;
       end
-    lookups_unknown = 1'b0;
+    tables_settled();
   endtask
 
   task automatic case_results(input bit full_read_back);
@@ -1299,6 +1411,7 @@ module pipit_dpd_tb;
     void'($fgets(header, file));
     void'($fscanf(file, "%d\n", count));
     idle(latency + 8);
+    forget_tables();
     stream_active = 1'b1;
     for (int line = 0; line < count; line++) begin
       fields = $fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h\n", control, fifo, word_i, word_q,
@@ -1317,7 +1430,6 @@ module pipit_dpd_tb;
     end
     $fclose(file);
     stream_active = 1'b0;
-    clear_rings();
     step();
   endtask
 
@@ -1411,17 +1523,22 @@ module pipit_dpd_tb;
     packet(REG_READ, CAL_STEP);
     packet(REG_READ, PEAK_START);
     packet(REG_READ, CAL_STATE);
+    packet(REG_READ, CAL_RESULT);
+    packet(REG_READ, CAL_PEAK);
+    packet(REG_READ, CAL_COUNT);
     step(0, 0, 0, 0, 0, 4'h6);
     packet(REG_READ, FLAGS);
     packet(REG_READ, FLAGS);
     traffic(50);
+    packet(REG_READ, CAL_STATE);
+    traffic(10);
 
     // A clk_obs reset ends the search with flag 8; PEER_RESET until the release has crossed
     pulse_obs_reset(edge_offset(), 200 * period_ns);
     traffic(20);
     poll_idle(150, 20, done);
     cal_mode = CAL_IDLE;
-    lookups_unknown = 1'b0;
+    tables_settled();
     flags = flags | 'h100;
     packet(CAL_START, 0, 0, 1'b1);
     packet(CAL_START);
@@ -1488,7 +1605,7 @@ module pipit_dpd_tb;
     cal_unsure_until = 1 << 30;
     poll_idle(3000, 100, done);
     cal_mode = CAL_IDLE;
-    lookups_unknown = 1'b0;
+    tables_settled();
     flags = flags | 'h40;
     packet(REG_READ, FLAGS);
     packet(REG_READ, CAL_RESULT);
@@ -1517,7 +1634,7 @@ module pipit_dpd_tb;
     if (done >= 0 && done - start < 4096 + reg_cal_delay)
       fail($sformatf("capture ended %0d cycles after CAL_START, before the watchdog", done - start));
     cal_mode = CAL_IDLE;
-    lookups_unknown = 1'b0;
+    tables_settled();
     flags = flags | 'h80;
     packet(REG_READ, FLAGS);
     fork
@@ -1647,7 +1764,7 @@ module pipit_dpd_tb;
     if (calibration_was_running) begin
       poll_idle(200, 20, done);
       cal_mode = CAL_IDLE;
-      lookups_unknown = 1'b0;
+      tables_settled();
       flags = flags | 'h100;
     end
     packet(REG_READ, FLAGS);
@@ -1750,7 +1867,7 @@ module pipit_dpd_tb;
         start = t;
         cal_mode = CAL_RUNNING;
         cal_start_cycle = t;
-        lookups_unknown = 1'b0;
+        tables_settled();
         return;
       end
       if (!(valid && error && value == PEER_RESET)) begin
@@ -1829,7 +1946,7 @@ module pipit_dpd_tb;
         lookup_known[path][bin] = 1'b1;
         upd_known[path][bin] = 1'b1;
       end
-    lookups_unknown = 1'b0;
+    tables_settled();
   endtask
 
   // A reset during the update stops it: afterwards the tables stay as read back,
@@ -1892,7 +2009,7 @@ module pipit_dpd_tb;
       random_activity(50);
       reset_in_capture(1'b1, 1'b0, offsets[k], k % 2);
       first_access_after_smp_reset();
-      lookups_unknown = 1'b0;
+      tables_settled();
       random_activity(40);
     end
 
@@ -1969,7 +2086,7 @@ module pipit_dpd_tb;
       random_activity(50);
       reset_in_capture(1'b1, 1'b1, offsets[k], k % 2);
       first_access_after_smp_reset();
-      lookups_unknown = 1'b0;
+      tables_settled();
       while (rst_obs_n !== 1'b1) traffic(1);
       random_activity(40);
     end
@@ -2009,8 +2126,8 @@ module pipit_dpd_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     idle(latency + 8);
-    $display("%0d cycles, %0d drive samples and %0d status words checked", cycle, drives_checked,
-             statuses_checked);
+    $display("%0d cycles, %0d drive samples and %0d status words checked, %0d drive samples compared during calibrations",
+             cycle, drives_checked, statuses_checked, drives_pending);
     if (errors == 0) $display("BENCH PASS");
     $finish;
   end
