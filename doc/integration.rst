@@ -260,6 +260,15 @@ and was timed with the same ``sg13g2_buf_4`` driver as every input (Port
 budgets), so the chip's last buffer must give a transition at the pin no
 slower than that cell's.
 
+The Liberty views are written with the func constraints loaded, so every arc
+already holds the block's 5% on-chip variation derate (late 1.05, early 0.95)
+on its cells and nets. The chip must not derate the block's arcs again. A
+derate that the chip sets on every cell also acts on the block's model, so the
+chip sets the derate of the two instances back to 1.0 (for example
+``set_timing_derate -late -cell_delay 1.0`` and
+``set_timing_derate -early -cell_delay 1.0`` on the instances) and derates its
+own cells and nets as usual.
+
 The block's clock tree is inside its Liberty arcs. Every arc starts at the
 clock pin and includes the insertion delay to the register, and the chip's
 timing needs no latency set on the pin. The chip's tree balances to the

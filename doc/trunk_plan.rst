@@ -110,38 +110,92 @@ The project's clock check (``make clocks``) reads the plan from
      - 0.734 / 0.342
      - peaking drive
 
-Branches and their balance
---------------------------
+Parts
+-----
 
-Below each gate, the registers are cut into parts of at most 300 (G_CAL and
-G_LOOKUP, eight parts each, through a hub buffer) or 500 (G_MAIN and G_PEAK,
-two parts each). Each part's root stands beside its gate behind two delay
-stages, and the tree builder builds the rest. The control branch has four
-stages on the west and three on the east.
+Below each gate, and below the control taps, the registers are cut into parts
+(``flow/trunk.tcl``). A part never spans a macro. The registers are first
+sorted by the placement band that holds them, which is either a gap between
+two macros of one column or a channel between columns. Each band is then
+halved along the longer side of its box until a part has at most 300
+registers and a box of at most 600 um. A part of fewer than 75 registers joins
+its nearest neighbour when the joint box still holds no macro. This gives 16
+parts under G_CAL, 11 under G_LOOKUP, four each under G_MAIN and G_PEAK and
+six for the control branch.
 
-The parts lie at very different distances from their gates, so their trees
-arrive apart (0.93 ns across ``clk_smp`` in run final-2, before the stages were
-set per part). After global routing, ``flow/clock_balance.tcl`` reads each
-part's mean register arrival and swaps its stage cells among
-``sg13g2_buf_16``, ``sg13g2_buf_2`` and the three ``sg13g2_dlygate4sd*``
-cells, in steps of about 0.07 ns, so that every part lands on the latest
-part's earliest possible arrival. Three passes were needed in run closure-1,
-whose target was 2.18 ns.
+Up to seven parts share a hub, an ``sg13g2_buf_16`` beside the gate or the
+tap. Each part has a feed buffer beside its hub, which drives the Metal4 and
+Metal5 route to the centre of the part's box. The part's delay stages and its
+root stand at that centre. Each part's tree is built by the flow, not by the
+tree builder: its registers are cut into groups of at most eight by band and
+by halves, a group whose box spans over 200 um is halved again, and every
+group gets an ``sg13g2_buf_16`` at its centre. The buffers are grouped in the
+same way until the root drives eight or fewer, so that every register of a
+part sits at the same depth (one or two levels). The tree builder had put the
+leaf buffers of the narrow trunk-channel parts beyond the next macro row, up to
+500 um from their flops, which set the clock slew and skew misses of run
+release-1.
+
+Before routing, the clock-tree stage prints each part's register count, levels
+and box, and for each part its longest leaf net and the farthest flop from a
+leaf buffer (``flow/clock_leaves.tcl``). It stops when a leaf net's pins span a
+macro. Global routing stops when a clock pin exceeds 0.18 ns of slew at slow,
+which is 120 ps at typical against the 150 ps limit. The tree is final after
+these stages, and the ECO stops when a repair would change a clock net.
+
+Balance
+-------
+
+The parts lie at different distances from their hubs and have different
+depths, so their trees arrive apart. After global routing,
+``flow/clock_balance.tcl`` reads each part's mean register arrival and swaps
+its stage cells among ``sg13g2_buf_16``, ``sg13g2_buf_2`` and the three
+``sg13g2_dlygate4sd*`` cells, so that every part lands on the latest part's
+earliest possible arrival. Each part keeps the difference between its stages'
+measured delay and the table, which depends on the slew at the end of its
+feed, so that up to four passes converge. A gate drives only
+``sg13g2_buf_16`` inputs, so a swap never changes a gate's load.
+
+Every gated part has two stages. The control parts have three, because they
+take their clock straight from the trunk taps (0.2 and 0.5 ns) without a gate,
+hub depth or the gate's own delay, and need about 1 ns more than the gated
+parts. That delay is made by delay cells. Buffers and wire would need a dozen
+``sg13g2_buf_16`` stages a part.
+
+Skew window
+-----------
 
 The DAC output flops sit on a spur of their own under G_MAIN and G_PEAK, with
-one level of cluster buffers, and take the earliest clock under those gates.
-Their planned mean arrival is 1.75 ns at slow. The DAC budget leaves 2.59 ns
-(8.138 - 5.3 - 0.25) for the flop's clock, its clock-to-output (0.45 ns from
-the port register) and the port buffer (0.17 ns), so 1.75 ns leaves about
-0.2 ns of margin. An earlier arrival would pull the drive parts with it, since
-G_MAIN and G_PEAK's registers must stay within 0.5 ns of their output flops,
-and with them the whole of ``clk_smp`` past its 0.7 ns limit. The drive parts
-are therefore balanced to 0.32 ns after their output flops.
+one level of buffers, and take the earliest clock under those gates on
+purpose. Their planned mean arrival is at most 1.75 ns at slow. The DAC budget
+leaves 2.59 ns (8.138 - 5.3 - 0.25) for the flop's clock, its clock-to-output
+(0.45 ns from the port register) and the port buffer (0.17 ns). In run
+release-1 the DAC outputs had 0.14 ns of setup slack with the flops at 1.86 to
+1.92 ns, so the spur cannot be planned later.
 
-Every macro clock is taken from a spur ahead of its gate's parts, so that the
-macros clock before their read flops, which shortens the read path (7.0 ns of
-clock-to-output at slow). The macros' input hold (up to 1.07 ns at slow) is
-covered by the early clock and delay cells.
+Every other register must then fall within the skew limits after the earliest
+DAC flop: 0.7 ns across ``clk_smp`` and 0.5 ns under G_MAIN and G_PEAK. The
+extraction of run release-1 put leaves 0.05 to 0.2 ns later than the
+global-route estimate, so on that estimate the plan holds
+
+* the latest register at most 0.6 ns after the earliest DAC flop,
+* the latest register under G_MAIN and G_PEAK at most 0.4 ns after it,
+* the insertion delay at most 2.55 ns.
+
+The drive parts are balanced 0.25 ns after their output flops. Global routing
+prints these figures (``clock window``), and ``make clocks`` on the
+global-route database judges the skew limits before detailed routing.
+
+Macro clocks
+------------
+
+Each macro has one ``sg13g2_buf_16`` at its clock pins, fed over the Metal4
+and Metal5 rule from spur buffers beside its gate, seven macros to a spur.
+The macros then clock about 0.6 ns ahead of the registers, which covers their
+input hold (up to 1.07 ns at slow, with the register's clock-to-output) and
+shortens the read paths (7.0 ns of clock-to-output at slow). With the macros
+left to the tree builder and the registers 0.15 ns earlier than in run
+release-1, global routing found 449 hold misses and 83 macro pins short.
 
 Measured arrivals
 -----------------

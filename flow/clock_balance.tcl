@@ -1,8 +1,7 @@
 # CLOCK BRANCH BALANCE
-# The tree builder balances each branch on its own, and the branches' roots stand at their gates, so
-# a branch whose registers lie far from its gate arrives late (up to 0.7 ns in run final-2). With
-# global-route parasitics, each branch's delay stages are swapped among buffer and delay cells so that
-# every register branch of clk_smp lands on the latest branch's earliest possible arrival. The DAC
+# Each part of the tree lies at its own distance from its hub and has its own depth, so the parts arrive
+# apart. With global-route parasitics, each part's delay stages are swapped among buffer and delay cells
+# so that every register part of clk_smp lands on the latest part's earliest possible arrival. The DAC
 # output spurs take the latest arrival that their output budget allows, and the other registers under
 # G_MAIN and G_PEAK are held within the gate's skew limit of them.
 
@@ -19,7 +18,7 @@ set ::clock_output_limit 1.75
 
 # Spread kept between the DAC output flops' mean arrival and the mean of their gate's other branches,
 # so that the gate's leaves stay within its 0.5 ns skew limit
-set ::clock_output_lead 0.32
+set ::clock_output_lead 0.25
 
 # Register and macro clock pins below a net, through the tree's buffers
 proc clock_branch_leaves {net} {
@@ -106,7 +105,15 @@ proc clock_stage_choices {count} {
   return $choices
 }
 
-proc clock_stage_set {stages delay} {
+# The stages of one branch differ from the table by their own input slew and load, the first one
+# most, behind a long feed. That bias, measured in place, is kept when the cells are chosen, so that
+# the passes converge instead of swinging about the target.
+proc clock_stage_set {stages delay measured} {
+  set table 0.0
+  foreach inst $stages {
+    set table [expr {$table + [dict get $::clock_stage_delay [[$inst getMaster] getName]]}]
+  }
+  set delay [expr {$delay - ($measured - $table)}]
   set best ""
   set best_error 0.0
   foreach choice [clock_stage_choices [llength $stages]] {
@@ -123,7 +130,7 @@ proc clock_stage_set {stages delay} {
       incr changed
     }
   }
-  return [list [lindex $best 0] $changed]
+  return [list [expr {[lindex $best 0] + $measured - $table}] $changed]
 }
 
 proc clock_balance {} {
@@ -173,7 +180,7 @@ proc clock_balance {} {
     set stage_delay [clock_stage_measure $stages]
     set goal [expr {min($::clock_output_limit, $target - $::clock_output_lead)}]
     set need [expr {max(0.0, $goal - ($mean - $stage_delay))}]
-    lassign [clock_stage_set $stages $need] delay count
+    lassign [clock_stage_set $stages $need $stage_delay] delay count
     incr changed $count
     set reached [expr {$mean - $stage_delay + $delay}]
     set drive_target [expr {min($drive_target, $reached + $::clock_output_lead)}]
@@ -186,11 +193,47 @@ proc clock_balance {} {
     lassign $branch stages mean high stage_delay
     set goal [expr {[regexp {^clk_(main|peak)_} $name] ? $drive_target : $target}]
     set need [expr {$goal - ($mean - $stage_delay)}]
-    lassign [clock_stage_set $stages $need] delay count
+    lassign [clock_stage_set $stages $need $stage_delay] delay count
     incr changed $count
     puts [format "  %-22s mean %.3f stages %.3f -> %.3f (%s)" $name $mean $stage_delay $delay \
       [lmap inst $stages {[$inst getMaster] getName}]]
   }
   puts "clock balance: $changed stage cells changed"
   return $changed
+}
+
+# SKEW WINDOW
+# The DAC output flops take the earliest clock on purpose, and every other register must fall within
+# the skew limits after them: 0.7 ns across clk_smp and 0.5 ns under G_MAIN and G_PEAK. On the
+# global-route estimate the plan keeps 0.1 ns of those for extraction (0.05 to 0.2 ns later in run
+# release-1), and insertion at most 2.55 ns.
+proc clock_window {} {
+  set block [ord::get_db_block]
+  set outputs {}
+  foreach region {main peak} {
+    set outputs [concat $outputs [clock_branch_leaves [$block findNet clk_${region}_output]]]
+  }
+  set drives {}
+  set others {}
+  foreach net [$block getNets] {
+    if {![regexp {^clk_([a-z]+)_tree_[0-9]+$} [$net getName] -> region]} {
+      continue
+    }
+    set leaves [clock_branch_leaves $net]
+    if {$region in {main peak}} {
+      set drives [concat $drives $leaves]
+    } else {
+      set others [concat $others $leaves]
+    }
+  }
+  set times {}
+  foreach group {outputs drives others} {
+    set arrivals [lmap pin [set $group] {get_property $pin arrival_max_rise}]
+    dict set times $group [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+  set earliest [lindex [dict get $times outputs] 0]
+  set drive_latest [lindex [dict get $times drives] 1]
+  set latest [expr {max($drive_latest, [lindex [dict get $times others] 1])}]
+  puts [format "clock window: DAC outputs from %.3f ns, latest drive register %+.3f (plan +0.4), latest register %+.3f (plan +0.6), insertion %.3f (plan 2.55)" \
+    $earliest [expr {$drive_latest - $earliest}] [expr {$latest - $earliest}] $latest]
 }

@@ -57,9 +57,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_pre.tcl
 
 # CLOCK TREE
-# The trunk, gates and branch roots are built by flow/trunk.tcl, which also appends the branch nets to
+# The trunk, gates and part roots are built by flow/trunk.tcl, which also appends the part nets to
 # CTS_ARGS (-clk_nets), so the tree builder buffers only those. Leaf clusters of 8 keep the kit's fanout
-# limit, and 200 um between buffers keeps the regional trees to four to eight levels.
+# limit, and 200 um between buffers keeps each part's tree to a few levels. The tree builder would put
+# its own spacing rule on half of its levels by default; -apply_ndr none turns that off, so that the one
+# rule on clock routes is the double width and spacing of flow/global_route_pre.tcl.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 200 \
 	-repair_clock_nets -apply_ndr none

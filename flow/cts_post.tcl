@@ -1,8 +1,8 @@
 set block [ord::get_db_block]
 
 # BRANCH ROOTS
-# The tree builder moves each branch root to the centre of its sinks, which leaves a gate or a delay
-# cell driving a few hundred um of wire. The roots go back beside their gates, and drive that wire.
+# The tree builder moves each branch root to the centre of its sinks. The roots go back to the places
+# that flow/trunk.tcl gave them, next to their delay stages.
 foreach {name place} $::clock_root_places {
   clock_place [$block findInst $name] {*}$place
 }
@@ -62,3 +62,5 @@ repair_timing_helper -setup
 detailed_placement
 global_connect
 check_placement -verbose
+source $::env(FLOW_SCRIPTS)/clock_leaves.tcl
+clock_leaf_report

@@ -33,10 +33,26 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
+# Pins on each clock net, with the cell of each buffer, delay cell and gate of the tree. A register
+# on a clock net may still be resized by the repair.
+proc clock_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        list [$iterm getName] [expr {[regexp {^sg13g2_(buf|dlygate|slgcp|inv)} $master] ? $master : ""}]
+      }]]
+    }
+  }
+  return $nets
+}
+
 # REPAIR
 # Each cell's master and place before the repair, so that only what the repair touched is routed again
 remove_fillers
 set cells_before {}
+set clocks_before [clock_nets]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
@@ -81,73 +97,33 @@ dict for {name net} $long_nets {
 }
 puts "eco: $index long nets buffered"
 
-# SLOW CLOCK EDGES
-# Sign-off holds every clock pin to 150 ps of slew at typical. A tree net that the router took round a
-# crowded channel crossing (0.38 pF from one sg13g2_buf_16) gave 0.55 ns there. Each clock net on which
-# a register or macro clock pin sees over 0.20 ns at slow has its loads grouped by place, and each group
-# gets a buffer at its centre. Macro clock pins get one each: a single buffer at the centre of macros
-# far apart left 0.56 pF on one net and 0.39 ns of slew at the macros (run closure-1, first round).
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {60 * $dbu}]
-set index 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set worst 0.0
-  set groups {}
-  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction == input"] {
-    set db_pin [sta::sta_to_db_pin $pin]
-    set master [[$db_pin getInst] getMaster]
-    if {[$master getType] eq "CORE_ANTENNACELL"} {
-      continue
-    }
-    set slew [get_property $pin slew_max_rise]
-    if {![string match sg13g2_buf_* [$master getName]] && [string is double -strict $slew] && $slew > $worst} {
-      set worst $slew
-    }
-    lassign [$db_pin getAvgXY] found pin_x pin_y
-    set placed 0
-    if {![$master isBlock]} {
-      for {set group 0} {$group < [llength $groups]} {incr group} {
-        lassign [lindex $groups $group] first_x first_y macro members
-        if {!$macro && abs($pin_x - $first_x) + abs($pin_y - $first_y) <= $reach} {
-          lset groups $group 3 [concat $members [list [list $pin $pin_x $pin_y]]]
-          set placed 1
-          break
-        }
-      }
-    }
-    if {!$placed} {
-      lappend groups [list $pin_x $pin_y [$master isBlock] [list [list $pin $pin_x $pin_y]]]
-    }
-  }
-  if {$worst <= 0.20 || [llength $groups] == 0} {
-    continue
-  }
-  foreach group $groups {
-    set members [lindex $group 3]
-    set x 0.0
-    set y 0.0
-    foreach member $members {
-      set x [expr {$x + [lindex $member 1]}]
-      set y [expr {$y + [lindex $member 2]}]
-    }
-    set count [llength $members]
-    set pins [lmap member $members {lindex $member 0}]
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -buffer_name eco_clock_$index -net_name eco_clock_net_$index \
-      -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
-    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
-    incr index
-  }
-  puts [format "eco: clock net %s, %d groups of loads at up to %.2f ns, buffered" [$net getName] [llength $groups] $worst]
-}
-
+# The reroute that follows moved repaired hold endpoints by at most 7 ps where their clock was left as
+# it was (run release-1, fast corner), so 0.1 ns of hold margin covers it
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.1 -verbose
 source $::env(FLOW_SCRIPTS)/macro_hold.tcl
 set ::env(HOLD_SLACK_MARGIN) 0.1
 macro_hold_repair ""
+
+# CLOCK NETS UNCHANGED
+# The clock tree is final after its own stage. A repair that added, removed or resized a cell on a
+# clock net is a fault of the tree, to be mended where the tree is built, so the round stops here.
+set clock_changes {}
+set clocks_after [clock_nets]
+dict for {name pins} $clocks_after {
+  if {![dict exists $clocks_before $name] || [dict get $clocks_before $name] ne $pins} {
+    lappend clock_changes $name
+  }
+}
+dict for {name pins} $clocks_before {
+  if {![dict exists $clocks_after $name]} {
+    lappend clock_changes $name
+  }
+}
+if {[llength $clock_changes] > 0} {
+  utl::error FLW 40 "eco: [llength $clock_changes] clock nets changed: [lrange $clock_changes 0 9]"
+}
+puts "eco: [dict size $clocks_after] clock nets unchanged"
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Unchanged cells are locked while the new and resized ones are legalized, so that nothing else moves

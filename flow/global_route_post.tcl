@@ -1,7 +1,7 @@
 # CLOCK BRANCH BALANCE
-# Three passes at most, because each swap changes the cell's own delay and its neighbours' placement
+# Four passes at most, because each swap changes the cell's own delay and its neighbours' placement
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
-for {set pass 0} {$pass < 3} {incr pass} {
+for {set pass 0} {$pass < 4} {incr pass} {
   estimate_parasitics -placement
   estimate_parasitics -global_routing
   global_route -start_incremental
@@ -42,4 +42,8 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+clock_window
+source $::env(FLOW_SCRIPTS)/clock_leaves.tcl
+clock_leaf_report
+clock_slew_check 0.18
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -28,7 +28,7 @@ sdc = ["constraints/shift.sdc"]
 
 [[timing.offset]]
 name = ["u_main_drive/u_port/*", "u_peak_drive/u_port/*"]
-reason = "DAC output registers: the DAC budget counts from the clock at the block's pin, so these take the earliest clock under their gates (1.83 to 1.89 ns at slow, against 1.86 to 2.31 ns for the other drive registers) to leave the output delay room"
+reason = "DAC output registers: the DAC budget counts from the clock at the block's pin, so these take the earliest clock under their gates, ahead of the other drive registers, to leave the output delay room"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -47,7 +47,7 @@ slow. The four-state, gate and scan checks pass on the same database. runs/relea
 
 ## Release 1.0
 
-Release 1.0 is commit the commit tagged `v1.0`, whose sign-off record is run release-1, tagged `v1.0`. It contains:
+Release 1.0 is the commit tagged `v1.0` (911be34), whose sign-off record is run release-1. It contains:
 
 - the RTL (`CORDIC_ITERATIONS` = 10), the reference model, the 12-run testbench and the project's own
   checks (four-state reset, regional gates, scan shift, clock tree, placed design, LEF outline)
