@@ -252,9 +252,9 @@ and every supply pin connected. It exits non-zero on any failure.
 Clock tree
 ----------
 
-``flow/trunk.tcl`` builds the ``clk_smp`` trunk, the gates and the branch
-roots before the tree builder runs (``PRE_CTS_TCL``, through
-``flow/cts_pre.tcl``). Positions are in core coordinates.
+``flow/trunk.tcl`` builds the whole ``clk_smp`` tree before the tree builder
+runs (``PRE_CTS_TCL``, through ``flow/cts_pre.tcl``). Positions are in core
+coordinates, and the trunk plan gives the reasons.
 
 * One ``sg13g2_buf_16`` sits at each tap on the trunk channel's centre line,
   at x = 150 (control), 715 (G_CAL), 1,400 (G_LOOKUP) and 2,300 um (G_MAIN and
@@ -262,26 +262,30 @@ roots before the tree builder runs (``PRE_CTS_TCL``, through
   channel crossing, which is free of cells.
 * Each gate is moved to its planned position, with its enable flop 12 um to
   the west, and takes its tap's clock directly.
-* The ungated registers west of x = 1,100 um hang on a control branch from the
-  first tap and the others on one from the middle tap.
-* Under each gate the registers are cut into parts by halves of their box (at
-  most 300 registers under G_CAL and G_LOOKUP, 500 under the drives), and each
-  part gets its own root ``sg13g2_buf_16`` beside the gate, behind a hub
-  buffer where there are more than four parts.
-* Every branch root stands behind delay stages, four or three delay cells on
-  the control branches and two stage cells on each part. These are first
-  guesses, which the branch balance replaces after global routing.
-* The macro clocks of G_CAL and G_LOOKUP take an early spur from the gate, and
-  the DAC output flops a spur of two stages with one level of cluster
-  buffers, built here rather than by the tree builder.
+* The registers under each gate, and the ungated ones, are cut into parts that
+  never span a macro: by placement band first, then by halves of the box, to
+  at most 300 registers and 600 um. Small parts join a neighbour where the
+  joint box stays clear of macros.
+* Every seven parts share a hub beside the gate or tap (control parts west of
+  x = 1,100 um take the first tap, the rest the middle one). Each part has a
+  feed buffer beside the hub, and its delay stages and root stand at the
+  centre of its box. Gated parts have two stages and control parts three.
+  These are first guesses, which the balance replaces after global routing.
+* Each part's tree is built here in groups of at most eight, by band and by
+  halves, with a group over 200 um halved again, and one ``sg13g2_buf_16`` at
+  each group's centre, level by level.
+* The DAC output flops hang on a spur of two stages behind a feed buffer, with
+  one level of buffers built the same way. Each macro gets an
+  ``sg13g2_buf_16`` at its clock pins, fed from spur buffers beside its gate.
 
-``flow/trunk.tcl`` appends the branch nets to ``CTS_ARGS`` (``-clk_nets``), so
-the tree builder buffers only those, with clusters of 8 for the kit's fanout
-limit and 200 um between buffers. The tree builder moves the root of each net
-it is given to the centre of the net's sinks, so ``flow/cts_post.tcl`` puts
-every root back beside its gate and splits any clock net that still has more
-than eight loads. It then sets ``::clock_tree_built`` and reads the SDC again
-(``PIPIT_SDC``), so that the port budgets take the tree's mean arrival.
+The tree builder gets only ``clk_obs`` (``-clk_nets``), with clusters of 8 for
+the kit's fanout limit and 200 um between buffers. Its own spacing rule is off
+(``-apply_ndr none``), so the rule of ``flow/global_route_pre.tcl`` is the only
+one on clock routes. ``flow/cts_post.tcl`` puts every root back at its place,
+splits any clock net that still has more than eight loads, sets
+``::clock_tree_built`` and reads the SDC again (``PIPIT_SDC``), so that the
+port budgets take the tree's mean arrival. It ends with the leaf report of
+``flow/clock_leaves.tcl`` and stops when a leaf net's pins span a macro.
 
 Timing is repaired for setup only at this step, with a 0.25 ns margin
 (``SETUP_SLACK_MARGIN``). Extracted routes read setup about 0.5 ns worse than
@@ -312,15 +316,15 @@ layers.
 
 ``flow/global_route_post.tcl`` then works in this order:
 
-1. Branch balance (``flow/clock_balance.tcl``), at most three passes with
-   incremental global routing. Each pass measures every register branch of
+1. Part balance (``flow/clock_balance.tcl``), at most four passes with
+   incremental global routing. Each pass measures every register part of
    ``clk_smp`` with global-route parasitics and swaps each stage cell among
    ``sg13g2_buf_16``, ``sg13g2_buf_2`` and the three delay cells, so that every
-   branch lands on the latest branch's earliest possible arrival. Stage delays
-   measured in place replace the script's table. The DAC output spurs take the
-   latest mean arrival that their output budget allows (1.75 ns at slow), and
-   the other branches under G_MAIN and G_PEAK are held within 0.32 ns of them,
-   inside the gate's skew limit.
+   part lands on the latest part's earliest possible arrival. Stage delays
+   measured in place replace the script's table, and each part keeps its own
+   difference from the table. The DAC output spurs take the latest mean
+   arrival that their output budget allows (1.75 ns at slow), and the other
+   parts under G_MAIN and G_PEAK are balanced 0.25 ns after them.
 2. Repair of slew, capacitance and fanout, then setup and hold, with
    global-route parasitics (``SKIP_INCREMENTAL_REPAIR`` leaves the flow's own
    repair out). The margins are 0.25 ns for setup, 0.1 ns for hold
@@ -328,6 +332,9 @@ layers.
 3. Hold at the macro inputs (``flow/macro_hold.tcl``). The macros need up to
    1.07 ns of input hold at slow, and each pin still short gets delay cells of
    its own on its load pin, sized to the shortfall.
+4. The skew window of the trunk plan is printed (``clock window``), the leaf
+   report again, and the step stops when a clock pin exceeds 0.18 ns of slew
+   at slow (120 ps at typical).
 
 Detailed routing runs on Metal2 to Metal5 with the flow's antenna repair. The
 rows are then filled with plain fill cells, since the kit's decap cells break
@@ -347,24 +354,26 @@ Each round:
 
 * loads both corners, extracts with the kit's rules and scales the
   capacitance by 1.12 at slow and 0.88 at fast, as sign-off does
-* records every cell's master, place and orientation
+* records every cell's master, place and orientation, and every clock net's
+  pins with the cells of the tree on it
 * repairs slew and capacitance with 10% margins, and puts an ``sg13g2_buf_8``
   beside the driver of every signal net still over a limit
-* puts an ``sg13g2_buf_16`` at the centre of the loads of each clock net on
-  which a register or macro clock pin sees more than 0.22 ns of slew at slow
-  (sign-off holds clock pins to 150 ps at typical)
-* repairs setup, then hold, with 0.05 ns margins, and then the macro inputs
+* repairs setup with a 0.2 ns margin, then hold with 0.1 ns, and then the
+  macro inputs
+* stops if any clock net has gained, lost or changed a pin or a tree cell,
+  since the tree is final after its own step
 * locks every cell whose master is unchanged while the new and resized ones
   are legalized, so that nothing else moves
-* removes the wires only of the nets on a new, resized or moved cell, and
-  routes those again (incremental global route, then detailed route). Buffers put on a routed net leave
-  diagonal jumpers in its old wires, which the detailed router refuses
-  (DRT-1010), so such a net is routed again whole.
+* removes the wires of every signal and clock net and routes them all again
+  along their global routes. A detailed route that kept the other nets' wires
+  ended with 300,000 shorts and spacing faults (run closure-1).
 * repairs antennas, fills, and writes the fill stage of its variant
 
-The second round mends what the first round's routing moved. In run final-2,
-whose rounds still removed every wire, hold, electrical and clock slew shrank
-from round to round, but the full reroute moved the worst setup paths.
+The hold margin covers the reroute. In run release-1 the reroute moved
+repaired hold endpoints by at most 7 ps where the round left their clock as it
+was. The five endpoints that it moved by 40 to 105 ps all had a clock buffer
+of the same round in their capture clock, timed without parasitics on its new
+net, which is why the ECO no longer touches clock nets.
 
 Clock figures are judged on extracted parasitics. ``make clocks`` reads the
 sign-off run's SPEF of each corner, and ``flow-clock`` reads the database's

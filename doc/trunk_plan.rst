@@ -197,6 +197,38 @@ shortens the read paths (7.0 ns of clock-to-output at slow). With the macros
 left to the tree builder and the registers 0.15 ns earlier than in run
 release-1, global routing found 449 hold misses and 83 macro pins short.
 
+Plan revisions
+--------------
+
+Each run was held to the plan as committed before its clock-tree step, in
+``flow/trunk.tcl`` and ``scripts/clock_plan.tcl`` (the runs table gives each
+run's commit).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - runs
+     - commit
+     - plan
+   * - cts-1, route-1
+     - 336d60a
+     - first trunk of five taps, parts by halves of their box, tree builder
+   * - final-1, final-2
+     - 4f975c3
+     - as above, final-2 with the trunk repeater at 1,090 um
+   * - closure-1
+     - 4aa0c22
+     - four taps without repeater, DAC spur, balance at global route
+   * - release-1
+     - 6930f6e
+     - as closure-1, gate plan rebuilt from closure-1's arrivals
+   * - parts-1, release-2
+     - 9515021
+     - parts by placement band, the flow's own part trees and macro
+       clocks, skew window (parts-1 ran on the working tree that became
+       this commit)
+
 Measured arrivals
 -----------------
 

@@ -97,3 +97,12 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 0
      - clean
      - 818,859
+   * - parts-1
+     - 9515021 (working tree), on release-1's placement
+     - clock tree by placement band with the flow's own part trees, through global route (four trials)
+     - +0.07 (flow's estimate, trial D)
+     - 0.00
+     - +0.09 (flow's estimate)
+     - 0
+     - 
+     - 
