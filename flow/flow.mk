@@ -91,16 +91,16 @@ flow-timing:
 		openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(PROJECT_DIR)/flow/report_slow.tcl \
 		| tee $(WORK_HOME)/reports/timing_slow.txt
 
-# Clock arrivals, skew and timing of a database after the tree, one OpenROAD run a corner
+# Clock arrivals, skew and timing of a database after the tree, one OpenROAD run a corner.
+# CLOCK_SPEF_slow and CLOCK_SPEF_fast name each corner's extraction (for a final database, the
+# sign-off run's parasitics); without them the estimate is used.
 CLOCK_DB ?= $(RESULTS)/5_1_grt.odb
 
 flow-clock:
-	for corner in slow fast; do \
-		FLOW_HOME=$(FLOW_HOME) TIMING_CORNER=$$corner TIMING_DB=$(CLOCK_DB) $(if $(CLOCK_SPEF),TIMING_SPEF=$(CLOCK_SPEF)) \
-			TIMING_SDC=$(PROJECT_DIR)/constraints/func.sdc \
-			openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(PROJECT_DIR)/flow/report_clock.tcl \
-			> $(WORK_HOME)/reports/clock_$(basename $(notdir $(CLOCK_DB)))_$$corner.txt || exit 1; \
-	done
+	$(foreach corner,slow fast,FLOW_HOME=$(FLOW_HOME) TIMING_CORNER=$(corner) TIMING_DB=$(CLOCK_DB) \
+		$(if $(CLOCK_SPEF_$(corner)),TIMING_SPEF=$(CLOCK_SPEF_$(corner))) TIMING_SDC=$(PROJECT_DIR)/constraints/func.sdc \
+		openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(PROJECT_DIR)/flow/report_clock.tcl \
+		> $(WORK_HOME)/reports/clock_$(basename $(notdir $(CLOCK_DB)))_$(corner).txt || exit 1;)
 
 # CI: synthesis through global placement, then the floorplan and scan check
 flow-ci: flow-global-place
