@@ -215,8 +215,8 @@ Clocks
    * - pin
      - west edge, Metal3, y = 780.78 um
      - south edge, Metal2, x = 276.96 um
-   * - pin capacitance, slow Liberty view (run release-1)
-     - 0.036 pF
+   * - pin capacitance, slow Liberty view (run release-2)
+     - 0.034 pF
      - 0.051 pF
    * - functional period
      - 8.138 ns (122.88 MHz)
@@ -230,26 +230,27 @@ Clocks
    * - insertion delay limit, slow corner
      - 2.7 ns
      - 2.7 ns
-   * - insertion delay, routed, slow corner (run release-1)
-     - 2.655 ns
-     - 0.690 ns
-   * - insertion delay, routed, fast corner (run release-1)
-     - 1.225 ns
-     - 0.304 ns
-   * - mean register arrival, slow / typical / fast (run release-1)
-     - 2.12 / 1.37 / 0.93 ns
+   * - insertion delay, routed, slow corner (run release-2)
+     - 2.363 ns
+     - 0.695 ns
+   * - insertion delay, routed, fast corner (run release-2)
+     - 1.066 ns
+     - 0.308 ns
+   * - mean register arrival, slow / typical / fast (run release-2)
+     - 2.02 / 1.31 / 0.90 ns
      - 0.64 / 0.41 / 0.28 ns
    * - clock tree path of the Liberty views, slow / typical / fast
-       (run release-1)
-     - 1.41 to 2.40 / 0.93 to 1.56 / 0.65 to 1.12 ns
-     - 0.38 to 0.53 / 0.25 to 0.35 / 0.18 to 0.24 ns
+       (run release-2)
+     - 1.23 to 2.12 / 0.79 to 1.38 / 0.55 to 0.96 ns
+     - 0.38 to 0.55 / 0.25 to 0.36 / 0.18 to 0.25 ns
    * - gating
      - four regional gates and an ungated control branch
      - none
 
 The insertion delays are those of the project's clock check (``make
 clocks``) on sign-off's extraction. The mean register arrival is the one that
-the port budgets count from, as sign-off measured it. The clock tree path is
+the port budgets count from, as sign-off measured it: the arrival of the
+register that sign-off takes as nearest the mean and names as its reference. The clock tree path is
 the range that each Liberty view gives its clock pin (``min_clock_tree_path``
 to ``max_clock_tree_path``).
 
@@ -279,7 +280,7 @@ block's registers see it at about the same time as the chip's. The budgets of
 the ``up_``, ``fb_`` and ``scan_`` ports count from that mean arrival, so they
 hold as written only with this balance. A tree that treats the pin as a
 register clock pin with no delay behind it leaves the block's registers late
-by the mean arrival (2.12 ns at slow and 0.93 ns at fast in run release-1). The
+by the mean arrival (2.02 ns at slow and 0.90 ns at fast in run release-2). The
 chip's side of every path out of those ports then loses that time. Every path
 into them gains it for setup and needs it as minimum delay for hold. The chip's
 timing with the Liberty views shows either case. The ``dac_``
@@ -434,7 +435,7 @@ outside the chains.
      - clock
      - ``scan_in`` x (um)
      - ``scan_out`` x (um)
-     - flops (run release-1)
+     - flops (runs release-1 and release-2)
    * - 0
      - ``clk_smp``
      - 185.76
@@ -478,8 +479,8 @@ outside the chains.
 
 ``flow/scan_stitch.tcl`` sorts the ``clk_smp`` flops by x and gives each of
 chains 0 to 6 an equal share, so every chain holds the count divided by seven,
-rounded down or up. Run release-1 stitches 4,789 ``clk_smp`` flops, which
-gives chain 6 685 flops, and ``make scan`` on its final database returned each
+rounded down or up. Runs release-1 and release-2 stitch 4,789 ``clk_smp`` flops, which
+gives chain 6 685 flops, and ``make scan`` on each final database returned each
 chain's pattern after exactly its length.
 The tester's shift length is that of the longest chain.
 
@@ -584,10 +585,13 @@ ideal supply.
    * - figure
      - ``VDD``
      - ``VSS``
-   * - feed points, floorplan with the 100 um middle channel (run release-1)
+   * - feed points, floorplan with the 100 um middle channel (runs release-1 and release-2)
      - 672
      - 660
-   * - static IR drop, final layout (run release-1)
+   * - static IR drop, final layout (run release-2, 107.1 mW)
+     - 0.11% (1.31 mV)
+     - 0.10% (1.18 mV)
+   * - static IR drop, final layout of run release-1 (117.5 mW)
      - 0.19% (2.26 mV)
      - 0.15% (1.81 mV)
    * - static IR drop, layout of run final-2 (60 um middle channel, 684 ``VDD`` points)
@@ -602,7 +606,7 @@ database and writes ``signoff/pipit_dpd.power.toml``, which the sign-off IR
 check reads. The drop was measured by that check at the typical corner
 (1.20 V, 25 C), with the workload power given under Power. In run final-2
 the worst points lay among the clock buffers of the drive column and the
-lookup band; the locations of run release-1 were not examined. The first routed layout named 697 nets exactly like an instance,
+lookup band; in run release-2 the worst points were a hold buffer of the records (``VDD``, at 1,529 x 665.6 um) and the trunk buffer ``clock_trunk_2`` (``VSS``, at 1,416.2 x 782.8 um), and the points were not examined further. The first routed layout named 697 nets exactly like an instance,
 so its checks read a copy with those names changed.
 
 On the first routed layout the figure hardly depended on the chip's pitch.
@@ -614,14 +618,14 @@ The drops of the two levels add. The chip's share runs from its pads through
 its grid and TopVia2 to the feed points, and includes the spread between the
 feed points of one instance, which the block's analysis takes as zero. The
 chip's share and the block's 3% together must fit the SoC's supply budget on
-each rail. Each instance draws about 98 mA at the workload (117.5 mW at
-1.20 V, an estimate, see Power), spread over its feed points, so the two
-instances draw about 196 mA.
+each rail. Each instance draws about 89 mA at the workload (107.1 mW at
+1.20 V in run release-2, an estimate, see Power), spread over its feed
+points, so the two instances draw about 178 mA.
 
 Power
 -----
 
-The figures are those of the sign-off power check in run release-1, and all of
+The figures are those of the sign-off power check in run release-2, and all of
 them are estimates. They rest on the typical corner alone (1.20 V, 25 C), with
 the typical extraction of the routed block, and the SRAMs' share comes from
 the kit's typical Liberty model of the macro. The activity is that of the
@@ -639,17 +643,21 @@ is left out. Nothing was computed at the slow or fast corner.
    * - registers
      - 37.2 mW
    * - clock network (tree buffers, gates, delay stages)
-     - 36.0 mW
+     - 25.9 mW
    * - SRAMs
      - 24.8 mW
    * - combinational logic
-     - 19.5 mW
+     - 19.2 mW
    * - leakage (part of each line above)
      - 0.014 mW
    * - total
-     - 117.5 mW (about 98 mA at 1.20 V)
+     - 107.1 mW (about 89 mA at 1.20 V)
 
-Two instances at the same workload draw about 235 mW. No figure was taken for
+The parts are summed from sign-off's power of each instance: the clock
+network is every cell of the trunk, hubs, part trees and macro spurs, the
+tree builder's ``clk_obs`` cells and the four gates. Run release-1 gave
+117.5 mW, 36.0 mW of it in its clock network. Two instances at the same
+workload draw about 214 mW. No figure was taken for
 an idle block or a long receive slot, in which the regional gates stop.
 
 Hand-off views

@@ -89,25 +89,25 @@ The project's clock check (``make clocks``) reads the plan from
      - (715, 769)
      - 0.35
      - 0.161
-     - 0.365 / 0.158
+     - 0.379 / 0.166
      - LMS bands, records, capture buffer's read side, filter, correlator
    * - G_LOOKUP
      - (1,400, 769)
      - 0.50
      - 0.230
-     - 0.555 / 0.248
+     - 0.586 / 0.267
      - both lookup bands, vectoring CORDIC and bin map
    * - G_MAIN
      - (2,318, 800)
      - 0.65
      - 0.299
-     - 0.734 / 0.342
+     - 0.766 / 0.362
      - main drive
    * - G_PEAK
      - (2,318, 738)
      - 0.65
      - 0.299
-     - 0.734 / 0.342
+     - 0.766 / 0.362
      - peaking drive
 
 Parts
@@ -232,15 +232,18 @@ run's commit).
 Measured arrivals
 -----------------
 
-The figures below are from ``flow/report_clock.tcl`` on the final database of
-run release-1, one OpenROAD session a corner, on the sign-off run's own
-extraction; the gate arrivals above and the skew figures below are those of
-``make clocks`` on the same parasitics. At slow the flops of ``clk_smp`` span
-1.891 to 2.655 ns (0.764 ns of skew against 0.7), G_CAL 0.575 ns and G_PEAK
-0.516 ns (against 0.5), G_LOOKUP 0.351 ns and G_MAIN 0.459 ns. The fast
-corner meets every limit. The late leaves are on G_CAL parts 6 and 7, the
-west control branch and G_LOOKUP part 0, where the ECO added a buffer stage
-under slow leaf nets (runs/release-1.rst).
+The figures below are from ``flow/report_clock.tcl`` (``make flow-clock``)
+and, for the macros, from the latest rising arrival at each macro clock pin
+read in a separate OpenROAD session with the same inputs, on the final database of run release-2, one OpenROAD session a
+corner, on the sign-off run's own extraction. The gate arrivals above and the
+skew figures here are those of ``make clocks`` on the same parasitics, which
+reads the arrivals with the block's late derate and so up to 0.06 ns later
+at slow. At slow the flops of ``clk_smp`` span 1.813 to 2.363 ns in ``make
+clocks`` (0.550 ns of skew against 0.7), G_CAL 0.234 ns, G_LOOKUP 0.222 ns, G_MAIN 0.367 ns and G_PEAK
+0.348 ns (against 0.5), and the insertion delay is 2.363 ns (2.7). At fast
+the skew is 0.247 ns and the insertion delay 1.066 ns. On the global-route
+estimate the window line of the same run read the latest register 0.490 ns
+after the earliest DAC flop and an insertion delay of 2.210 ns.
 
 .. list-table::
    :header-rows: 1
@@ -253,32 +256,40 @@ under slow leaf nets (runs/release-1.rst).
    * - DAC output flops (``u_main_drive/u_port``, ``u_peak_drive/u_port``)
      - 1.75 (mean)
      - output budget
-     - 1.86 to 1.92 / 0.83 to 0.85
-   * - macro clocks under G_CAL (CAP, REC, UPD and port A of LIVE and NEXT)
+     - 1.78 to 1.85 / 0.80 to 0.87
+   * - macro clocks under G_CAL (CAP port B, REC, UPD and port A of LIVE and
+       NEXT)
      - ahead of their read flops
      - not judged
-     - 1.60 to 2.16 / 0.71 to 1.04
+     - 1.49 to 2.15 / 0.66 to 0.99
    * - macro clocks under G_LOOKUP (port B of LIVE and NEXT)
      - ahead of their read flops
      - not judged
-     - 1.58 to 1.59 / 0.72
-   * - G_CAL registers, eight parts
-     - 2.18 (balance target)
+     - 1.52 to 1.54 / 0.69 to 0.70
+   * - G_CAL registers, sixteen parts
+     - 2.10 (balance target)
      - 0.5 under the gate
-     - 2.04 to 2.62 / 0.87 to 1.16
-   * - G_LOOKUP registers, eight parts
-     - 2.18 (balance target)
+     - 2.08 to 2.31 / 0.90 to 1.03
+   * - G_LOOKUP registers, eleven parts
+     - 2.10 (balance target)
      - 0.5 under the gate
-     - 2.20 to 2.55 / 0.97 to 1.20
+     - 2.05 to 2.27 / 0.90 to 1.04
    * - G_MAIN and G_PEAK registers other than the output flops
-     - 2.07 (0.32 after the output flops)
+     - 2.00 (0.25 after the output flops)
      - 0.5 under the gate
-     - 2.01 to 2.38 / 0.89 to 1.08
-   * - control branch
-     - 2.18 (balance target)
+     - 2.02 to 2.15 / 0.92 to 0.99
+   * - control branch, six parts
+     - 2.10 (balance target)
      - 0.7 across ``clk_smp``
-     - 1.92 to 2.47 / 0.83 to 1.13
+     - 2.05 to 2.20 / 0.88 to 0.96
+
+The macro clocks are not held to the registers' window. Port A of both LIVE
+macros and of the main NEXT macro arrives with the registers (2.05 to
+2.15 ns at slow) rather than about 0.6 ns ahead as the plan intends; their
+paths meet setup and hold at every corner in sign-off, and their spur was not
+examined further.
 
 ``clk_obs`` enters on the south edge under CAP and feeds only the capture
 logic in the obs band, CAP's write port and its synchronizers. Its registers
-arrive at 0.52 to 0.68 / 0.23 to 0.30 ns (slow / fast).
+arrive at 0.683 to 0.695 / 0.297 to 0.308 ns (slow / fast, ``make clocks``,
+run release-2), and CAP's write port at 0.52 / 0.23 ns.

@@ -106,3 +106,12 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 0
      - 
      - 
+   * - release-2
+     - 9196823 (flow as 9515021), sign-off again at cdc90b2
+     - one make signoff from a clean checkout, two ECO rounds, whole sign-off, project checks
+     - +0.179
+     - 0.00
+     - +0.081 fast (func), +0.027 fast (shift)
+     - 0
+     - clean
+     - 794,291

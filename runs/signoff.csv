@@ -1,16 +1,16 @@
 name,figure,value
 pipit_dpd,bench_latency_cycles,29
 pipit_dpd,bench_samples_per_kcycle,1000
-pipit_dpd,cell_area_um2,818859
+pipit_dpd,cell_area_um2,794294
 pipit_dpd,core_area_um2,3.78535e+06
 pipit_dpd,die_area_um2,3.87263e+06
 pipit_dpd,excepted_endpoints,9736
 pipit_dpd,exceptions,12
-pipit_dpd,hold_slack_ns,-0.005152
+pipit_dpd,hold_slack_ns,0.027231
 pipit_dpd,max_delays_ns,28.138
 pipit_dpd,period_ns,8.138
-pipit_dpd,power_mw,117.502
-pipit_dpd,setup_slack_ns,0.141159
+pipit_dpd,power_mw,107.063
+pipit_dpd,setup_slack_ns,0.178695
 pipit_dpd,synth_cells,47614
 pipit_dpd,timed_endpoints,30232
-pipit_dpd,wire_length_um,2.4913e+06
+pipit_dpd,wire_length_um,2.3752e+06

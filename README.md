@@ -9,67 +9,71 @@ SRAMs, and the chip places it twice, once per transmit chain.
 
 ![routed block](runs/routed.png)
 
-The picture is the final database of run `release-1`: macros, standard cells and the routed clock nets.
+The picture is the final database of run `release-2`: macros, standard cells and the routed clock nets.
 
 ## Targets and results
 
-Figures are from run `release-1`, one `make signoff` from a clean checkout of commit 6930f6e (sign-off run again at 555e2a2 on the same database, once the Liberty views were committed), unless another
-run is named. Slow is 1.08 V and 125 C, typical 1.2 V and 25 C, fast 1.32 V and -40 C.
+Figures are from run `release-2`, one `make signoff` from a clean checkout of commit 9196823 (sign-off run
+again at cdc90b2 on the same database, once its Liberty views were committed), unless another run is
+named. Slow is 1.08 V and 125 C, typical 1.2 V and 25 C, fast 1.32 V and -40 C.
 
 | target | specification | measured | result |
 |---|---|---|---|
 | throughput | 1000 samples per 1000 cycles | 1000 (bench `test=workload`) | met |
 | latency | at most 38 cycles | 29 (N = 10) | met |
-| size | about 33,000 cells; bar 49,500 | 47,614 synthesized (45,235 logic cells by unit in the plan) | met the bar; the plan gives the synthesized size by unit |
+| size | about 33,000 cells; bar 49,500 | 47,614 synthesized | met the bar; the plan gives the synthesized size by unit |
 | outline | die 2,480.64 x 1,561.14 um | 3,872,630 um2 (core 2,460.48 x 1,538.46) | met |
 | mutants, all / control | 85% / 70% | 77% / 85% | all-module draw open |
 | coverage, lines / branches | 90% | 100% / 99.4% | met |
-| setup, sign-off | no negative slack | +0.141 ns at slow | met |
+| setup, sign-off | no negative slack | +0.179 ns at slow (`dac_main_i[11]`) | met |
 | port budgets | every input and output | met, `dac_valid` included | met |
-| hold, sign-off | no negative slack | -0.005 ns at fast, one scan-data pin | missed |
+| hold, sign-off | no negative slack | +0.081 ns at fast in func, +0.027 ns at fast in shift (`dac_valid`) | met |
 | slew, capacitance, fanout | kit limits | no pin over at any corner | met |
-| clock slew, sign-off | 150 ps at typical | 12 of 4,848 pins over (168.6 ps) | missed |
-| insertion delay | at most 2.7 ns each clock | clk_smp 2.655 slow, 1.225 fast; clk_obs 0.690, 0.304 | met |
-| skew across clk_smp | at most 0.7 ns | 0.764 slow, 0.378 fast | missed at slow |
-| skew under each gate | at most 0.5 ns | G_CAL 0.575, G_LOOKUP 0.351, G_MAIN 0.459, G_PEAK 0.516 at slow; all under 0.3 fast | G_CAL, G_PEAK missed at slow |
-| skew in clk_obs | at most 0.5 ns | 0.009 | met |
-| gate arrivals | within 150 ps of the trunk plan | +0.015 to +0.084 ns slow, -0.003 to +0.043 fast | met |
+| clock slew, sign-off | 150 ps at typical | no clock pin over | met |
+| insertion delay | at most 2.7 ns each clock | clk_smp 2.363 slow, 1.066 fast; clk_obs 0.695, 0.308 | met |
+| skew across clk_smp | at most 0.7 ns | 0.550 slow, 0.247 fast | met |
+| skew under each gate | at most 0.5 ns | G_CAL 0.234, G_LOOKUP 0.222, G_MAIN 0.367, G_PEAK 0.348 at slow; all under 0.2 fast | met |
+| skew in clk_obs | at most 0.5 ns | 0.012 slow, 0.011 fast | met |
+| gate arrivals | within 150 ps of the trunk plan | +0.029 to +0.116 ns slow, +0.005 to +0.063 ns fast | met |
 | gated clk_smp flops | at least 85% | 93.6% (4,482 of 4,789) | met |
-| static IR drop | at most 3% per rail | VDD 0.19%, VSS 0.15% (at 117.5 mW, typical) | met |
-| power | reported | 117.5 mW at typical (bench `test=workload` activity; estimate, typical SRAM model) | - |
+| static IR drop | at most 3% per rail | VDD 0.11% (1.31 mV), VSS 0.10% (1.18 mV), at 107.1 mW, typical | met |
+| power | reported | 107.1 mW at typical (bench `test=workload` activity; estimate, typical SRAM model) | - |
 | DRC, LVS, antenna, routing | clean | clean | met |
 
 The clock figures come from the project's own check (`make clocks`) on the sign-off run's extracted
-parasitics. The block is **not signed off**: the whole `signoff run` on the final database ends in
-**SIGNOFF OPEN** (26 checks pass; open: mutants, slack, clocks), each open item under its row in
-`signoff/pending` with its figure, cause and attempts, and `make clocks` fails on three skew figures at
-slow. The four-state, gate and scan checks pass on the same database. runs/release-1.rst has the record.
+parasitics. The whole `signoff run` on the final database ends in **SIGNOFF OPEN**: 29 checks pass
+and the one open item is the mutant draw, under its row in `signoff/pending` with its figure, cause and
+three attempts. The block is therefore not signed off. `make clocks`, `make scan`, `make fourstate` and
+`make gates` pass on the same database. runs/release-2.rst has the record.
+
+## Release 1.1
+
+Release 1.1 is the commit tagged `v1.1`. Its layout and views were built by `make signoff` from a clean
+checkout of 9196823, and its sign-off ran at cdc90b2 (run release-2); the commits after cdc90b2 up to the tag
+change only records and documents. Against release 1.0 it brings:
+
+- a clock tree cut by placement band: each gate's registers are cut first by the floorplan's bands
+  between macro rows and channels and then by halves, so that no part's box holds a macro; each part has
+  its own tree from a feed at its centre, each macro a buffer at its clock pins, and the DAC output flops
+  a spur of their own; the clock-tree stage prints each part and fails if a leaf net spans a macro
+- a skew window in the trunk plan, judged at global routing before any detailed route
+- an ECO that changes data nets only and fails if a round would change a clock net
+- a bench that checks the cycles it used to leave open: reset entry and release, the drive while
+  `dac_valid` is low, results read during a calibration (doc/verification.rst, Unchecked cycles)
+- the hand-off views of the new layout, with the Liberty views kept in views/
+
+Met in 1.1 that 1.0 missed: hold at fast, clock slew at typical, skew across `clk_smp` and under G_CAL
+and G_PEAK at slow. Still open: the mutant draw, 23 of 30 of the all-module draw (77% against 85%), in
+`signoff/pending` after three attempts; no input sequence that the specification allows was found in
+which a survivor changes a port, and `make gates` catches the three gate mutants among them (doc/verification.rst,
+Mutants).
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0` (911be34), whose sign-off record is run release-1. It contains:
-
-- the RTL (`CORDIC_ITERATIONS` = 10), the reference model, the 12-run testbench and the project's own
-  checks (four-state reset, regional gates, scan shift, clock tree, placed design, LEF outline)
-- constraints for the `func` and `shift` modes, and the flow from synthesis to GDS with its two-round ECO,
-  rebuilt by `make signoff` from a clean checkout
-- the hand-off views from `make views`: GDS, abstract LEF, Liberty at slow, typical and fast (also kept in
-  views/, which sign-off compares with a fresh build), netlists with and without supplies, SPEF per corner,
-  and a standalone SDC for each mode
-- doc/: interface specification, plan, design review, verification, flow, trunk plan and integration notes
-
-Not signed off in 1.0 (each in `signoff/pending`, after three attempts):
-
-- hold at fast: -0.005 ns on one scan-data pin of the vectoring CORDIC
-- clock slew at typical: 12 of 4,848 clock pins at up to 168.6 ps against 150 ps, all on one branch of
-  G_LOOKUP whose registers straddle the inner macro rows
-- skew at slow: 0.764 ns across `clk_smp` (0.7), 0.575 ns under G_CAL and 0.516 ns under G_PEAK (0.5);
-  the fast corner meets every clock limit
-- mutants: 23 of 30 of the all-module draw (77% against 85%); the gate mutants that the port-level bench
-  cannot see are caught by `make gates` (doc/verification.rst)
-
-The next step that the records support is a cut of the clock parts that never straddles a macro row, so
-that no leaf net crosses a macro and the ECO has no slow leaf nets to buffer (runs/release-1.rst).
+Release 1.0 is the commit tagged `v1.0` (911be34), whose sign-off record is run release-1, and it stays
+buildable from its tag. It ended in SIGNOFF OPEN on hold at fast (-0.005 ns on one scan-data pin), clock
+slew at typical (12 of 4,848 pins at up to 168.6 ps), skew at slow (0.764 ns across `clk_smp`, 0.575 ns
+under G_CAL and 0.516 ns under G_PEAK) and the mutant draw (23 of 30); runs/release-1.rst has the record.
 
 ## RTL freeze
 
@@ -126,5 +130,6 @@ layout picture also needs `xvfb-run` (Debian package xvfb).
 
 The test command is `make ci`: `signoff run --only lock,design,bench,coverage,mutants`, the four-state and
 gate simulations, the flow through global placement with the placed-design check, the scan shift
-simulation, and `signoff run --early` on the placed database. `make signoff` takes about two hours on 8
-cores and is not part of CI.
+simulation, and `signoff run --early` on the placed database. `make signoff` takes about 3 h 50 min on 8
+threads (run release-2: 2 h 50 min to the views, 57 min for sign-off and the project's checks) and is not
+part of CI.
