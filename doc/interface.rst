@@ -646,6 +646,43 @@ and gets no status word. A ``CAL_START`` sent in the first cycles after
 completed normally. From the 8th ``clk_smp`` cycle after the later of the
 two releases it is accepted.
 
+Test-mode reset
+~~~~~~~~~~~~~~~
+
+With ``scan_mode`` at 1 each reset port acts on its domain's registers
+directly, as the scan patterns need: a low level on ``rst_smp_n`` clears
+every ``clk_smp`` register at once, without a clock edge and with no minimum
+length, and ``rst_obs_n`` does the same for ``clk_obs``. The synchronizers
+keep their state. The rules above on the minimum length and on the clock
+running in reset are those of functional mode. The block's views do not
+time the reset ports in this mode, so the chip moves them there only with
+the clocks stopped, or between edges with the margin of its own analysis.
+
+A test-mode pulse that falls and rises between two ``clk_smp`` edges, with
+``rst_smp_n`` high through the neighbouring cycles, acts at the ports as a
+functional reset whose third edge after the release is the first edge after
+the pulse:
+
+* The outputs clear at the fall: ``up_ready``, ``up_status_valid``,
+  ``dac_valid`` and the drive are 0 at once. Every sample, drive and status
+  word in flight is lost, and a transfer in the cycle that ends at the first
+  edge after the pulse is ignored.
+* ``up_ready`` rises at the first edge after the pulse, and the port accepts
+  a transfer in the next cycle. Every register reads its reset value, and
+  ``dac_valid`` stays 0 until the drive of a sample accepted after the pulse
+  leaves.
+* Each regional gate passes the first edge after the pulse, and from the next
+  edge its condition counts only cycles that end at or after that edge.
+* A table write that has not landed by the fall of the pulse does not land
+  in any copy.
+* ``CAL_START`` is accepted from the 8th ``clk_smp`` cycle after the later of
+  the two domains' pulses. What a test-mode pulse does to a calibration in
+  progress is not specified: the other domain may not see a pulse shorter than
+  its synchronizer.
+
+Setting ``scan_mode`` to 1 or back to 0 while both reset ports and both
+synchronizers are high changes nothing else at the ports.
+
 Regional clock gates
 --------------------
 

@@ -1979,6 +1979,46 @@ module pipit_dpd_tb;
     idle(8);
   endtask
 
+  // TEST-MODE RESET
+  // With scan_mode at 1 each reset port clears its domain's registers directly (interface
+  // specification, Resets, Test-mode reset). A pulse between two clk_smp edges clears them at once
+  // and leaves the synchronizers high, so the domain runs from its reset values from the next edge:
+  // the drives and status words in flight are lost, up_ready is high from that edge, the registers
+  // read their reset values, and dac_valid stays low until a new sample has crossed the pipeline.
+  task automatic test_mode_reset(input bit obs_too);
+    int last_edge;
+    real half_ns;
+    half_ns = period_ns / 2.0;
+    traffic(60);
+    scan_mode = 1'b1;
+    traffic(2 + $urandom_range(4, 0));
+    step();
+    // just after a falling edge: the pulse ends at least 0.6 ns before the next rising edge
+    #(0.3 + $urandom_range(int'((half_ns - 1.3) * 100.0), 0) / 100.0);
+    last_edge = smp_edge;
+    rst_smp_n = 1'b0;
+    if (obs_too) obs_reset_fall();
+    for (int k = 0; k < RING; k++) begin
+      record_valid[k] = 1'b1;
+      record_sample[k] = 1'b0;
+      drive_kind[k] = D_ZERO;
+      status_kind[k] = S_NONE;
+    end
+    forget_pending_writes();
+    #0.4;
+    if (smp_edge != last_edge) fail("bench: a clk_smp edge inside the test-mode reset pulse");
+    rst_smp_n = 1'b1;
+    smp_release_edge = last_edge - 2;
+    if (obs_too) obs_reset_rise();
+    model_reset_registers();
+    peer_state = PEER_UNSURE;
+    if (peer_ok_cycle < smp_edge + 20) peer_ok_cycle = smp_edge + 20;
+    first_access_after_smp_reset();
+    traffic(3);
+    scan_mode = 1'b0;
+    random_activity(100);
+  endtask
+
   task automatic test_reset_smp();
     int start;
     write_random_tables();
@@ -2001,6 +2041,10 @@ module pipit_dpd_tb;
 
     // Reset around a table write
     for (int k = 0; k < 4; k++) reset_during_write();
+
+    // Test-mode reset pulses between two edges, of clk_smp alone and of both domains
+    test_mode_reset(1'b0);
+    test_mode_reset(1'b1);
 
     // Each phase of the capture handshake: before the request, waiting for the
     // acknowledge, around the acknowledge, after the request falls, in the search
