@@ -202,6 +202,16 @@ unchecked before the checks above were added.
        where no sample was taken. The words are not compared because the
        vectors end first. This leaves the drive of the last three probes of
        the ``lookup`` stream unchecked.
+   * - cycles with ``scan_mode`` at 1
+     - as in functional mode, except that each reset port acts on its
+       domain's registers directly, at once and without a clock edge (Ports;
+       Resets, Test-mode reset)
+     - *new*: two test-mode reset pulses in each ``reset_smp`` run; every
+       output checked as after a release whose third edge is the first edge
+       after the pulse. What the ``clk_obs`` pulse clears shows at no port
+       while no calibration runs, so it is checked only in that the block
+       goes on and later calibrations complete. ``scan_en`` stays 0 in every
+       run.
    * - ``scan_out``, every cycle
      - low in the RTL, driven by the chains after scan insertion (Ports)
      - not checked, apart from being known after reset, because the same runs
@@ -249,6 +259,14 @@ scratch folder, built with the bench as the sign-off's bench check builds it:
    * - one ``dac_valid`` per sample at power-up
      - drive valid held for two cycles
      - ``lookup``, ``dac_valid`` high twice
+   * - the test-mode reset
+     - reset synchronizer without its test-mode bypass
+     - ``reset_smp`` (seeds 1 and 4), ``dac_valid`` high with a drive in
+       the cycles after the pulse
+   * - the test-mode reset
+     - bin map sample flags without reset
+     - ``reset_smp`` (seeds 1 and 4), ``dac_valid`` high with a zero drive
+       in the cycles after the pulse
    * - status presence and ``dac_valid`` after a stream
      - a bench copy that records the stream's samples and packets the wrong
        way round
@@ -270,7 +288,10 @@ fixed phase lag of 3.1 ns, or with ``+seed`` other than 1 a lag drawn between
 1.2 and 6.7 ns. The bench can hold ``clk_obs`` low to withhold the
 acknowledge. Resets are asserted and released at arbitrary points of a cycle,
 never within 0.5 ns of a ``clk_smp`` edge, and last 8 cycles (the minimum) or
-up to 28.
+up to 28. A test-mode reset pulse, with ``scan_mode`` at 1 from a few cycles
+before it to three cycles after the first access, falls at least 0.3 ns after
+a falling edge of ``clk_smp``, lasts 0.4 ns and ends at least 0.6 ns before
+the next rising edge.
 
 Outside loop
 ~~~~~~~~~~~~
@@ -371,7 +392,9 @@ bench's reference. All twelve take about 3.5 s together at N = 10
        and the fall of the request, in the search); ``CAL_START`` in the first cycle with
        ``up_ready`` high after a reset in mid-capture, completed against the
        model; reset during the update, then every word read back and the
-       lookups checked against it
+       lookups checked against it; two test-mode reset pulses between two
+       edges in traffic, of ``rst_smp_n`` alone and of both resets, each
+       followed by the first access and the reset values of the registers
      - R8, R11, S1 (case 1), S5 (case 5)
    * - ``+test=reset_obs +seed=2``
      - ``rst_obs_n`` alone with and without a calibration (traffic unchanged,
@@ -428,18 +451,23 @@ Mutants
 -------
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 more in
-control logic. In the function run at 911be34 with the bench changes, the
-runs above catch 23 of the 30 and 17 of the 20. The check set one mutant of
-the first draw aside, because it changes only a RAM's idle pins, and replaced
-two control mutants that it proved equivalent. The bar for the first draw is
-26 of 30, so that item stays open. The numbers below are those of that run.
+control logic. In run function-2 (commit 6cc0e2c, with the test-mode reset),
+the runs above catch 24 of the 30 and 17 of the 20. The check set one mutant
+of the first draw aside, because it changes only a RAM's idle pins, and
+replaced two control mutants that it proved equivalent. The bar for the first
+draw is 26 of 30, so that item stays open. The numbers below are those of
+that run.
 
 The check's analysis does not settle the survivors. Its difference-tracing
 model, which lets a difference through every flop whose clock gate differs and
 through wide arithmetic, reaches a port from a start of zeros within two to
-four cycles for 1, 16 and 30 and within 12 to 31 cycles for 103, 12 and 17,
-and gives no answer in its time for 24, 25, 106 and 108. A frame there is
-therefore not an input sequence that fails. We found no input sequence that
+four cycles for 1, 16 and 30 and within 12 to 25 cycles for 103 and 12, and
+gives no answer in its time for 24, 25, 106 and 108. A frame there is
+therefore not an input sequence that fails. The exact proof of each survivor
+runs under a limit of 20 CPU seconds and leaves an empty log, so it gives no
+answer. A trial of the same check with the configuration's ``patience`` at 6
+ran the proofs under the same limit, with the same verdicts, so the setting
+was not kept. We found no input sequence that
 the specification allows in which any of them changes a port, and the wider
 checks of the bench (see Unchecked cycles) hold every cycle in which they act.
 
@@ -477,14 +505,6 @@ checks of the bench (see Unchecked cycles) hold every cycle in which they act.
        records before it reads any, and a reset ends the one that was
        running, so that word is never read. The calibrations started in the
        first cycle after such a reset match the model.
-   * - 17
-     - bin map sample flags without reset
-     - G_LOOKUP is open in reset and the clock runs, so zeros fill the five
-       stages within the 8 cycles of the shortest legal reset. A stale flag
-       could only reach ``dac_valid`` after a shorter reset than the
-       specified minimum. The bench now expects ``dac_valid`` at 0 from the
-       second edge after each fall until the first sample after the release
-       has left, with resets of exactly the minimum length, and sees none.
    * - 25
      - pass generator step count without reset
      - The count is replaced by zero at the start of every pass, before a
@@ -551,7 +571,12 @@ them when the change is applied to a copy of the RTL:
      - G_CAL stopped one edge early after the abandoned capture and after
        the completed calibration (2 edges)
 
-Two survivors of earlier runs are now caught. Mutant 0 (forwarding of a
+Three survivors of earlier runs are now caught. Mutant 17 (bin map sample
+flags without reset) survived every functional reset, because the clock runs
+through the minimum length and G_LOOKUP is open, so zeros fill the five
+stages. A test-mode reset pulse between two edges clears the block without a
+clock edge and leaves the mutant's flags set, and ``reset_smp`` (seed 4 in
+function-2) sees ``dac_valid`` rise where no sample is due. Mutant 0 (forwarding of a
 peaking write that landed three steps earlier, flag stuck at 1) took the
 word of a step that wrote nothing. The pattern of records described under the
 reference model catches it in ``cal_lag0``, ``cal_lag15`` and ``cal_half``.

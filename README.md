@@ -23,8 +23,8 @@ named. Slow is 1.08 V and 125 C, typical 1.2 V and 25 C, fast 1.32 V and -40 C.
 | latency | at most 38 cycles | 29 (N = 10) | met |
 | size | about 33,000 cells; bar 49,500 | 47,614 synthesized | met the bar; the plan gives the synthesized size by unit |
 | outline | die 2,480.64 x 1,561.14 um | 3,872,630 um2 (core 2,460.48 x 1,538.46) | met |
-| mutants, all / control | 85% / 70% | 77% / 85% | all-module draw open |
-| coverage, lines / branches | 90% | 100% / 99.4% | met |
+| mutants, all / control | 85% / 70% | 80% / 85% (24 of 30, 17 of 20; run function-2) | all-module draw open |
+| coverage, lines / branches | 90% | 100% / 99.7% (run function-2) | met |
 | setup, sign-off | no negative slack | +0.179 ns at slow (`dac_main_i[11]`) | met |
 | port budgets | every input and output | met, `dac_valid` included | met |
 | hold, sign-off | no negative slack | +0.081 ns at fast in func, +0.027 ns at fast in shift (`dac_valid`) | met |
@@ -43,8 +43,14 @@ named. Slow is 1.08 V and 125 C, typical 1.2 V and 25 C, fast 1.32 V and -40 C.
 The clock figures come from the project's own check (`make clocks`) on the sign-off run's extracted
 parasitics. The whole `signoff run` on the final database ends in **SIGNOFF OPEN**: 29 checks pass
 and the one open item is the mutant draw, under its row in `signoff/pending` with its figure, cause and
-three attempts. The block is therefore not signed off. `make clocks`, `make scan`, `make fourstate` and
+its attempts (four since the test below). The block is therefore not signed off. `make clocks`, `make scan`, `make fourstate` and
 `make gates` pass on the same database. runs/release-2.rst has the record.
+
+After the release the bench gained a test of the test-mode reset (commit 6cc0e2c): with `scan_mode` at 1
+a reset pulse between two clock edges clears the block at once, and the bench checks every port after it.
+It catches one more mutant, 24 of 30 (run function-2: the function checks in a fresh clone, and a whole
+sign-off run of release-2's database at that commit); the draw stays open. runs/function-2.rst has the
+record.
 
 ## Release 1.1
 
