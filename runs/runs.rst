@@ -115,3 +115,12 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 0
      - clean
      - 794,291
+   * - function-2
+     - 6cc0e2c (database of release-2)
+     - test-mode reset in the bench; function checks, whole sign-off again, project checks
+     - +0.179
+     - 0.00
+     - +0.081 fast (func), +0.027 fast (shift)
+     - 0
+     - clean
+     - 794,291
