@@ -197,6 +197,231 @@ shortens the read paths (7.0 ns of clock-to-output at slow). With the macros
 left to the tree builder and the registers 0.15 ns earlier than in run
 release-1, global routing found 449 hold misses and 83 macro pins short.
 
+As built in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run release-2 holds most macro clocks ahead of the registers, but port A of
+both LIVE macros and of M_NEXT arrives with them. These are the write ports
+of the LMS update under G_CAL. We measured every macro clock pin and the worst
+path into and out of each macro port on the final database of run release-2
+(release 1.1, ``eco2/6_final.odb``). The parasitics were those that the
+sign-off command extracted from that database when run function-2 signed it
+off again, and the constraints were ``constraints/func.sdc``. Each corner had
+an OpenROAD session of its own, with only that corner's Liberty files loaded,
+as ``flow/report_clock.tcl`` loads them (the fast corner takes the SRAM view
+at -55 C). Arrivals are the latest rising arrival from the clock pin with the
+5% late derate. The slack columns give the worst pin slack over the port's
+inputs and, for a read port, over its read data. Port A of LIVE, NEXT and UPD
+and of the two record buffers only writes, and so has no read data.
+
+.. list-table:: Macro clock pins and macro paths, run release-2, slow / fast (ns)
+   :header-rows: 1
+   :widths: 12 26 14 16 16 16
+
+   * - macro, port
+     - clock source
+     - arrival
+     - setup into
+     - hold into
+     - setup of read data
+   * - CAP A
+     - ``clk_obs`` tree
+     - 0.523 / 0.230
+     - 6.013 / 7.081
+     - 0.289 / 0.096
+     - (write)
+   * - CAP B
+     - G_CAL spur 0
+     - 1.491 / 0.656
+     - 5.858 / 7.000
+     - 0.587 / 0.226
+     - 0.321 / 5.146
+   * - REC_IQ A
+     - G_CAL spur 0, one repeater
+     - 1.758 / 0.767
+     - 5.754 / 7.024
+     - 0.209 / 0.114
+     - (write)
+   * - REC_IQ B
+     - G_CAL spur 0, one repeater
+     - 1.758 / 0.767
+     - 4.395 / 6.546
+     - 0.499 / 0.248
+     - 0.429 / 5.180
+   * - REC_POL A
+     - G_CAL spur 0, one repeater
+     - 1.697 / 0.717
+     - 5.959 / 7.040
+     - 0.213 / 0.104
+     - (write)
+   * - REC_POL B
+     - G_CAL spur 0, one repeater
+     - 1.697 / 0.717
+     - 6.265 / 7.143
+     - 0.346 / 0.141
+     - 0.627 / 5.305
+   * - M_UPD A
+     - G_CAL spur 0, one repeater
+     - 1.761 / 0.770
+     - 4.571 / 6.691
+     - 0.417 / 0.117
+     - (write)
+   * - M_UPD B
+     - G_CAL spur 0, one repeater
+     - 1.761 / 0.770
+     - 5.161 / 6.871
+     - 0.397 / 0.115
+     - 0.770 / 5.294
+   * - M_LIVE A
+     - G_CAL spur 0, two repeaters
+     - 2.055 / 0.923
+     - 4.572 / 6.771
+     - 0.423 / 0.114
+     - (write)
+   * - M_LIVE B
+     - G_LOOKUP spur
+     - 1.528 / 0.690
+     - 0.682 / 5.127
+     - 1.745 / 0.624
+     - 1.093 / 5.416
+   * - M_NEXT A
+     - G_CAL spur 0, two repeaters
+     - 2.048 / 0.917
+     - 3.284 / 6.201
+     - 0.431 / 0.120
+     - (write)
+   * - M_NEXT B
+     - G_LOOKUP spur
+     - 1.523 / 0.686
+     - 0.682 / 5.127
+     - 1.741 / 0.621
+     - 1.072 / 5.411
+   * - P_LIVE A
+     - G_CAL spur 0, two repeaters
+     - 2.153 / 0.992
+     - 5.201 / 6.923
+     - 0.542 / 0.100
+     - (write)
+   * - P_LIVE B
+     - G_LOOKUP spur
+     - 1.539 / 0.700
+     - 0.696 / 5.123
+     - 2.049 / 0.737
+     - 1.012 / 5.395
+   * - P_NEXT A
+     - G_CAL spur 1
+     - 1.565 / 0.704
+     - 2.266 / 5.806
+     - 1.135 / 0.410
+     - (write)
+   * - P_NEXT B
+     - G_LOOKUP spur
+     - 1.535 / 0.696
+     - 0.694 / 5.122
+     - 1.590 / 0.594
+     - 1.011 / 5.402
+   * - P_UPD A
+     - G_CAL spur 1
+     - 1.538 / 0.683
+     - 4.244 / 6.574
+     - 0.680 / 0.205
+     - (write)
+   * - P_UPD B
+     - G_CAL spur 1
+     - 1.538 / 0.683
+     - 4.773 / 6.730
+     - 0.485 / 0.177
+     - 0.941 / 5.368
+
+Every macro path meets setup and hold at both corners. Hold on the read data
+is at least 5.54 ns at slow and 1.92 ns at fast (M_NEXT port B). The three
+late write ports keep 0.42 to 0.54 ns of input hold at slow and 0.10 to
+0.12 ns at fast, about what the other write ports of G_CAL keep at fast, and
+3.28 to 5.20 ns of setup at slow. Their lateness therefore costs margin but no
+path. The registers that launch their write data (``main_write_word``,
+``main_write_bin`` and ``peak_write_word`` in ``u_control``) are clocked at
+2.09 to 2.13 ns at slow, with these three ports.
+
+The cause lies in how the macro spurs are cut and in a repair of the
+clock-tree step. ``flow/trunk.tcl`` (``clock_macros``) sorts a gate's macros
+by instance name and gives every seven of them one spur buffer beside the
+gate. G_CAL clocks nine macros. Spur 0 (``clock_cal_macro_0``) therefore takes
+CAP, REC_IQ, REC_POL, M_LIVE, M_NEXT, M_UPD and P_LIVE, whose pin buffers lie
+from the west column at x = 333 um to the east column at x = 1,894 um and
+from y = 66 to 1,306 um. Spur 1 takes only P_NEXT and P_UPD. The clock-tree
+step runs the tree builder with ``-repair_clock_nets`` (``CTS_ARGS``), and
+that repair also reaches clock nets outside ``-clk_nets``. In the step's log
+of run release-2 it reports ``[INFO RSZ-0047] Found 1 long wires.`` and
+``[INFO RSZ-0048] Inserted 2 buffers in 1 nets.``, and the two
+``sg13g2_buf_16`` repeaters on spur 0 first appear in the step's database
+(``4_1_cts.odb``). They are unchanged through the final database.
+
+* ``max_length13727``, beside the spur buffer at (718, 765), drives the pin
+  buffers of REC_IQ, REC_POL and M_UPD and the second repeater. Only CAP's pin
+  buffer stays on the spur buffer itself.
+* ``wire13726``, in the middle channel at (1,524, 1,057), drives the pin
+  buffers of M_LIVE, M_NEXT and P_LIVE at x = 1,894 um.
+
+The path to port A of M_LIVE, traced from the pin back to the root, has these
+levels at slow:
+
+.. list-table:: Clock path of M_LIVE port A, run release-2, slow
+   :header-rows: 1
+   :widths: 34 20 18 28
+
+   * - level (cell)
+     - place (um)
+     - output arrival (ns)
+     - net it drives
+   * - ``clk_smp`` pin
+     - west edge
+     - 0.048 at the first buffer
+     - ``clk_smp``, 174 um
+   * - ``clock_trunk_0`` (``sg13g2_buf_16``)
+     - (155, 773)
+     - 0.194
+     - ``clk_trunk_0``, 582 um
+   * - ``clock_trunk_1`` (``sg13g2_buf_16``)
+     - (720, 773)
+     - 0.361 (gate's CLK 0.374)
+     - ``clk_trunk_1``, 699 um
+   * - G_CAL (``sg13g2_slgcp_1``)
+     - (727, 781)
+     - 0.940
+     - ``clk_cal``, five loads
+   * - ``clock_cal_macro_0`` (spur 0)
+     - (726, 747)
+     - 1.273
+     - CAP's pin buffer and the first repeater, 1,086 um
+   * - ``max_length13727`` (repeater)
+     - (718, 765)
+     - 1.474
+     - four loads, 1,637 um
+   * - ``wire13726`` (repeater)
+     - (1,524, 1,057)
+     - 1.805 (input 1.576)
+     - three pin buffers, 1,449 um
+   * - ``clock_cal_macro_pin_3`` (pin buffer)
+     - (1,894, 1,306)
+     - 2.055 (input 1.878)
+     - ``A_CLK`` of M_LIVE
+
+Lengths are the half perimeter of each net's pins. M_NEXT and P_LIVE share the
+path up to ``wire13726``, whose pin buffers they reach at 1.874 and 1.944 ns.
+Port A of P_NEXT on spur 1 has no repeater, and its pin buffer's input sees
+1.374 ns. The two repeaters and their nets thus put the three ports 0.48 to
+0.59 ns after P_NEXT's port A, and the single repeater puts REC_IQ, REC_POL
+and M_UPD 0.13 to 0.20 ns after it. The read ports under G_LOOKUP have one
+spur of four pin buffers (1,533 um), which the repair left alone, and arrive
+at 1.52 to 1.54 ns as planned. No step of the flow judges the macro pins
+(``make clocks`` reports them beside the skew and does not judge them), so
+nothing stopped the build on the repeaters.
+
+A fix would cut the spurs by the macros' position rather than by name, so that
+no spur net is long enough for the repair, and would check the macro pins
+against the plan. The base flow is frozen with release 1.1, so the fix waits
+for a derivative design. The design and the flow are unchanged.
+
 Plan revisions
 --------------
 
@@ -285,9 +510,9 @@ after the earliest DAC flop and an insertion delay of 2.210 ns.
 
 The macro clocks are not held to the registers' window. Port A of both LIVE
 macros and of the main NEXT macro arrives with the registers (2.05 to
-2.15 ns at slow) rather than about 0.6 ns ahead as the plan intends; their
-paths meet setup and hold at every corner in sign-off, and their spur was not
-examined further.
+2.15 ns at slow) rather than about 0.6 ns ahead as the plan intends. Their
+paths meet setup and hold at both corners, and Macro clocks above gives each
+pin, the slack of each macro port and the cause.
 
 ``clk_obs`` enters on the south edge under CAP and feeds only the capture
 logic in the obs band, CAP's write port and its synchronizers. Its registers
