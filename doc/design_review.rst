@@ -174,3 +174,104 @@ Plan against the requirements
      - registered ``up_ready`` output, low until the port logic has left reset;
        upstream sends only while it is high
      - ``test=reset_smp``, ``test=reset_both``
+
+Release 1.2: lane exchange
+--------------------------
+
+The plan of the lane-exchange ECO (Pipit-DPD plan, Release 1.2) and the
+interface specification's Lane exchange were reviewed against each other alone,
+with N = 10 and a ``REG_WRITE`` of ``DAC_LANES`` in cycle 100 as the running
+case. A write in full traffic, both bits at once, a read in the cycles around
+the write, a write with bits 15:2 set, a write refused with ``BUSY``, a
+test-mode pulse and the gate rule of G_MAIN and G_PEAK came out as the text
+says. The faults below were found and fixed before the patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - With both bits at 0 a ``REG_READ`` of 0x009 in cycle 100 answers
+       0x0000 in cycle 105, where release 1.1 answered ``BAD_REQUEST``, so
+       "every port behaves as in release 1.1" did not hold for
+       ``up_status``.
+     - medium
+     - the specification names the register access as the one difference,
+       and a read of 0x009 tells the releases apart
+     - ``test=packets`` (reads and writes of 0x009)
+   * - L2
+     - A write in cycle 45 of a slot that started in cycle 40, after a sample
+       in cycle 39, still exchanges the drives of samples 19 to 39, which
+       leave in cycles 48 to 68; the text said the first exchanged drive was
+       that of the first sample after the slot.
+     - medium
+     - the cycle rule holds in a slot too; the first sample after the slot is
+       the first to show it only for a write 2N + 7 or more cycles after the
+       last sample
+     - ``test=rx_slot`` (write in a slot)
+   * - L3
+     - After a reset, a write in cycle 420 with samples from cycle 403 reaches
+       back to every drive since the reset; and a ``CAL_START`` before the
+       write leaves the lanes unchanged for a whole calibration, whose tables
+       then fit the wrong lane order.
+     - medium
+     - drives leave in the normal order until a write takes effect; an
+       instance that needs the exchange writes it before its first sample and
+       first ``CAL_START`` after each reset (integration notes)
+     - ``test=reset_smp`` (read and drives after reset)
+   * - L4
+     - A set in cycle 100 and a clear in cycle 101 exchange only the drive of
+       cycle 103, against "every later one"; "changes no port" ignored the
+       status word.
+     - low
+     - "until a later write takes effect"; "changes no DAC port"
+     - ``test=packets`` (opposite writes in consecutive cycles)
+   * - L6
+     - The select is a single-cycle path from the control clock into the DAC
+       flops, which take the earliest clock under their gates, with 32 loads a
+       bit and a longer D path; the plan repaired only drive and hold.
+     - medium
+     - the ECO repairs setup too on its own cells, times its result with
+       extracted parasitics at both corners, and sign-off times the path with
+       no exception
+     - sign-off ``timing``, ECO run record
+   * - L7
+     - Resynthesis maps unchanged logic afresh, so "a register whose cone
+       differs" would take in registers whose function is unchanged, or miss
+       one by a name match.
+     - medium
+     - modules whose RTL is unchanged keep their registers; the changed
+       modules with logic of their own are compared by equivalence, register
+       by register; expected: 2 new flops, the 64 DAC data flops, two bits of
+       the first status word and its error flag
+     - patch report, sign-off ``equiv`` and ``rtl``
+   * - L8
+     - The plan did not say which reset the new flops take; on the reset
+       before the test-mode select, ``DAC_LANES`` would survive a test-mode
+       pulse.
+     - medium
+     - the new flops take the reset net of their clock neighbour, which comes
+       from the synchronizer's test-mode select
+     - ``test=reset_smp`` (test-mode pulse), gate simulation in sign-off
+   * - L9
+     - After scan shift the register holds chain data, so function would
+       start with an unknown lane order; two flops lengthen a chain.
+     - low
+     - the specification asks for a reset and a new write after scan; the
+       chains are traced again on the ECO database
+     - ``make lane-swap-checks`` (scan shift)
+   * - L10
+     - The plan named modules that its unit table does not list, and the
+       model of release 1.1 has no register 0x009.
+     - low
+     - the plan names the unit (configuration, drive output flops); the
+       specification says where the patched model is
+     - review of the text
+
+L5 (packets in the cycles before a reset get no status word) restates the
+existing rules of Resets and Test-mode reset and needed no change.

@@ -8,7 +8,9 @@ those tables calibrated from the observation receiver's feedback on
 timing in cycles, the packet protocol, the registers, the status words, the
 arithmetic of the datapath and of the calibration, and the behaviour of each
 reset. The reference model (``model/pipit_model.py``) implements exactly this
-text, and the testbench checks the RTL against it.
+text, and the testbench checks the RTL against it. Release 1.2's register
+``DAC_LANES`` is in the patched copies of the model, the RTL and the
+testbench that the lane-exchange ECO builds (Pipit-DPD plan, Release 1.2).
 
 Conventions
 -----------
@@ -221,7 +223,61 @@ the vectoring gain both act on the drive, so a table gain of 48,334 (0xBCCE)
 gives unity net gain at N = 12. The z update uses 16-bit wrapping arithmetic
 like the angle, and ``x`` and ``y`` need 19 bits signed.
 
-Main drive leaves on ``dac_main_*`` and peaking drive on ``dac_peak_*``.
+Main drive leaves on ``dac_main_*`` and peaking drive on ``dac_peak_*``,
+``drive_i`` on the ``_i`` lane and ``drive_q`` on the ``_q`` lane unless
+``DAC_LANES`` exchanges them.
+
+Lane exchange
+~~~~~~~~~~~~~
+
+Release 1.2 adds register ``DAC_LANES``. With bit 0 at 1, ``dac_main_i``
+carries the main drive's ``drive_q`` and ``dac_main_q`` its ``drive_i``; bit 1
+does the same for ``dac_peak_i`` and ``dac_peak_q``. The chip places the block
+twice and sets each instance on its own, so that each matches the lane order
+of its DACs. With both bits at 0 every port behaves as in release 1.1,
+except that a ``REG_WRITE`` or ``REG_READ`` of 0x009 is accepted where release
+1.1 refused it with ``BAD_REQUEST`` (``ID`` is unchanged, so a read of 0x009
+tells the two releases apart). The exchange changes nothing else: ``dac_valid``, the latency of 2N + 9 cycles, the
+throughput, which cycle carries which sample's drive, the calibration and every
+other register are as without it.
+
+The exchange acts where a drive is loaded into the output flops, so each
+drive leaves whole, in one lane order or the other, and both lanes of a path
+change order at the same edge. A ``REG_WRITE`` of ``DAC_LANES`` in cycle *c*:
+
+* is decoded in cycle *c* + 1 and loads the register at edge *c* + 1; its
+  status word in cycle *c* + 5 carries the register's new value, and a
+  ``REG_READ`` in cycle *c* + 1 or later returns it;
+* loads the output flops in the new order from edge *c* + 2, so the drive on
+  the DAC ports in cycle *c* + 3 and every later one leaves in the new order
+  until a later write takes effect, and the drive in cycle *c* + 2 and every
+  earlier one in the old order.
+
+In traffic the drive of the sample presented in cycle *s* is on the ports in
+cycle *s* + 2N + 9, so the samples of cycles *c* - 2N - 6 and later leave in
+the new order and those before in the old (at N = 10: from cycle *c* - 26). No
+sample in flight is held, dropped or repeated, and ``dac_valid`` does not
+change. A write that sets a bit that is already set, or clears one that is
+clear, changes no DAC port.
+
+A write in a receive slot is taken like any other and follows the same rule.
+Drives still in flight when it lands leave in the new order from cycle *c* +
+3. Once the drive gates have stopped, the output flops hold zero drives with
+``dac_valid`` at 0, which read the same in either order, so a write that comes
+2N + 7 or more cycles after the last sample before the slot shows first in
+the drive of the first sample after the slot.
+
+A write refused with ``BUSY`` (a calibration runs) changes nothing.
+``rst_smp_n`` clears ``DAC_LANES`` to 0 with the output flops, in functional
+and in test mode. After a reset every drive leaves in the normal order until
+a write takes effect by the rule above, and a write reaches back to the
+samples of the 2N + 6 cycles before it. An instance whose DACs need the
+exchange must therefore write ``DAC_LANES`` before its first sample and
+before its first ``CAL_START`` after each reset, because a calibration
+refuses the write with ``BUSY`` until it ends. ``DAC_LANES`` is a scan
+register like the others: after scan shift it holds what was shifted in, so
+the chip resets the block and writes ``DAC_LANES`` again before it enables
+the DACs.
 
 Lookup of a bin that is being written
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -333,7 +389,7 @@ Error codes, in ``up_status`` with ``up_status_error`` at 1:
    * - 0x0002
      - ``BUSY``
      - table access, ``CAL_START``, or a write of ``CAL_DELAY``,
-       ``CAL_STEP`` or ``PEAK_START`` while a calibration runs
+       ``CAL_STEP``, ``PEAK_START`` or ``DAC_LANES`` while a calibration runs
    * - 0x0003
      - ``RX_SLOT``
      - ``CAL_START`` in a cycle with ``up_rx_slot`` at 1
@@ -359,9 +415,10 @@ Requests on one resource
 * A ``REG_READ`` of ``FLAGS`` in cycle *c* returns every flag set by an
   event up to cycle *c* - 1 and clears it. An event of cycle *c* or later is
   kept for the next read, even when its flag was just returned.
-* ``REG_WRITE`` to ``CAL_DELAY``, ``CAL_STEP`` or ``PEAK_START`` is refused
-  with ``BUSY`` while a calibration runs, so a calibration works with the
-  values that stood at its start.
+* ``REG_WRITE`` to ``CAL_DELAY``, ``CAL_STEP``, ``PEAK_START`` or
+  ``DAC_LANES`` is refused with ``BUSY`` while a calibration runs, so a
+  calibration works with the values that stood at its start, and the lane
+  order of the drives does not change while one is recorded.
 * A ``CAL_START`` (or any other packet refused while a calibration runs) is
   refused with ``BUSY`` exactly when a ``REG_READ`` of ``CAL_STATE`` in the
   same cycle would return busy.
@@ -426,6 +483,12 @@ Registers
      - RO
      - 0x0000
      - completed calibrations, wrapping at 2^16
+   * - 0x009
+     - ``DAC_LANES``
+     - RW
+     - 0x0000
+     - [0] exchange the main drive's lanes; [1] exchange the peaking drive's
+       lanes; [15:2] read as 0 (release 1.2; see "Lane exchange")
 
 ``FLAGS`` bits, each set by its event and cleared by a read that returns it:
 

@@ -401,3 +401,73 @@ clk_smp and chain 7 on clk_obs, stitched by placement, with ports
 ``scan_in[7:0]`` and ``scan_out[7:0]`` declared in the RTL. No chain ends on a
 synchronizer's first stage. Shift runs at 20 ns on both clocks with
 ``scan_en`` at 1, which opens every gate.
+
+Release 1.2: lane exchange
+--------------------------
+
+Release 1.2 adds register ``DAC_LANES`` (interface specification, Lane
+exchange) as a functional ECO on release 1.1's routed database. Release 1.1's
+RTL, constraints and flow stay as they are, so that ``make`` still builds its
+database; the change is a set of patches in ``eco/lane_swap/`` that the build
+applies to a copy of the RTL, the model and the bench.
+
+RTL change
+~~~~~~~~~~
+
+* Configuration (``pipit_config``): register ``dac_lanes[1:0]``, reset 0, on
+  the ungated control clock like ``CAL_DELAY``, ``CAL_STEP`` and
+  ``PEAK_START``, written by an accepted ``REG_WRITE`` of 0x009 and read by
+  ``REG_READ``. It is writable in the same decode as the other three, so a
+  write while a calibration runs is refused with ``BUSY`` by the existing
+  check.
+* The control unit and the two drives carry bit 0 to the main drive and bit 1
+  to the peaking drive (``pipit_control``, ``pipit_dpd``, ``pipit_drive``).
+* Drive output flops (``pipit_drive_port``, the O stage): a 2-to-1 select
+  ahead of each of the 32 data flops, ``drive_i <= swap ? next_q : next_i``
+  and ``drive_q <= swap ? next_i : next_q``. ``drive_valid`` and the flops'
+  reset are unchanged. The select sits before the flops, so the DAC outputs
+  stay register outputs and their output timing against the pin is unchanged.
+
+Logic added: 2 flops, 64 two-input selects and the register's decode and
+read-back. Logic changed: the 64 DAC data flops' inputs, bits 1:0 of the first
+status stage's word and its error flag. Nothing else.
+
+The select is a single-cycle path from the control clock into the DAC flops,
+which take the earliest clock under their gates (Clocks), with 32 loads a bit.
+It has no timing exception. The new flops sit on a control-clock leaf, so the
+path has the same launch and capture clocks as the drive's own enable flops.
+
+ECO on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The patched RTL is synthesized with release 1.1's synthesis settings.
+  Resynthesis maps unchanged logic afresh, so registers are compared by
+  function, not by gate structure. Modules whose RTL is unchanged keep every
+  register. The configuration and drive output modules, which hold the new
+  logic, are compared with release 1.1's synthesized netlist by equivalence:
+  a register whose next state is not proved equal, with the registers equal,
+  is changed. The rest of the changed modules only pass signals on and are
+  compared by structure. We expect 2 new flops, the 64 DAC data flops, two
+  bits of the first status word and its error flag, and review any other
+  difference before the ECO runs.
+* The fan-in cone of each changed or new register is copied from the new
+  netlist into the database. The copy stops at every net that the database
+  already holds (a register's output or input by the register's name, a port,
+  or the output of an unchanged module), and only the gates above it are
+  created. Start gates that the change leaves without a load are removed.
+* New cells are placed at the centre of the cells they connect to and
+  legalized with every start cell locked. Fill is taken out only where a new
+  cell lands.
+* The new flops are scan flops like the others. Each joins the nearest leaf of
+  the control clock with fewer than 8 sinks, at the centre of that leaf's
+  flops, and takes the reset and scan enable of its nearest flop there. The
+  reset is therefore the synchronizer's output after its test-mode select.
+  Each flop enters that neighbour's scan chain just ahead of it, which
+  lengthens a clk_smp chain by one. Chain descriptions and patterns for test
+  are made from the ECO database.
+* Only nets whose pins changed are routed again. Drive, setup and hold are
+  repaired on the new cells and nets alone, with every start cell and net
+  held and the clock tree untouched. The result is timed with extracted
+  parasitics at both corners, filled and written as GDS.
+* ``signoff/pipit_dpd_lane_swap.toml`` signs off the ECO database against the
+  patched design, with release 1.1's final database as its frozen start.
