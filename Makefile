@@ -3,8 +3,10 @@ SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
 include flow/views.mk
+include flow/lane_swap.mk
 
-.PHONY: all cases bench function fourstate gates scan clocks picture early ci signoff signoff-run clean
+.PHONY: all cases bench function fourstate gates scan clocks picture early ci signoff signoff-base signoff-run clean \
+	lane-swap-bench lane-swap-function lane-swap-signoff lane-swap-checks lane-swap-views lane-swap-views-commit
 
 all: function flow-place
 
@@ -51,9 +53,43 @@ picture:
 early:
 	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
+# RELEASE 1.2: LANE EXCHANGE ECO
+# Function of the patched copy, sign-off of the ECO database, its hand-off views and the project's
+# own checks on it
+LANE_SWAP_CONFIG = signoff/pipit_dpd_lane_swap.toml
+LANE_SWAP_DB = $(LANE_SWAP_RESULTS)/6_final.odb
+
+lane-swap-bench: lane-swap-copy
+	signoff run $(LANE_SWAP_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/lane_swap_bench
+
+lane-swap-function: lane-swap-copy
+	signoff run $(LANE_SWAP_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out build/signoff/lane_swap_function
+
+LANE_SWAP_VIEWS = VIEWS_DB=$(LANE_SWAP_DB) VIEWS_DIR=$(CURDIR)/build/views/lane_swap FINAL_RESULTS=$(LANE_SWAP_RESULTS)
+
+lane-swap-views:
+	$(MAKE) views $(LANE_SWAP_VIEWS)
+
+lane-swap-views-commit:
+	$(MAKE) views-commit $(LANE_SWAP_VIEWS) VIEWS_COMMIT_DIR=$(CURDIR)/views
+
+lane-swap-signoff: lane-swap-copy
+	signoff run $(LANE_SWAP_CONFIG) -j $(SIGNOFF_JOBS) --record
+
+lane-swap-checks: lane-swap-copy
+	scripts/fourstate.sh --design build/lane_swap/src/design.json
+	scripts/gate_check.sh --rtl build/lane_swap/src/rtl --out build/gates/lane_swap
+	mkdir -p build/lane_swap/final && cp $(LANE_SWAP_DB) build/lane_swap/final/lane_swap.odb
+	scripts/scan_shift.sh build/lane_swap/final/lane_swap.odb
+	CLOCK_DB=build/lane_swap/final/lane_swap.odb CLOCK_SPEF_SLOW=build/signoff/pipit_dpd_lane_swap/parasitics/slow_1p08V_125C.spef \
+		CLOCK_SPEF_FAST=build/signoff/pipit_dpd_lane_swap/parasitics/fast_1p32V_m40C.spef \
+		scripts/clock_check.sh build/clocks/lane_swap.txt
+
 # CI: function with mutants, flow through global placement with its checks, early sign-off
 ci:
 	$(MAKE) function
+	$(MAKE) lane-swap-bench
 	$(MAKE) fourstate
 	$(MAKE) gates
 	$(MAKE) flow-ci NUM_CORES=8
@@ -63,9 +99,14 @@ ci:
 # FULL SIGN-OFF FROM A CLEAN CHECKOUT
 # The flow to GDS with its ECO, the hand-off views, the sign-off run and the project's own checks on the
 # final database. Later steps still run when an earlier check fails (-k), so that every miss shows.
+# Release 1.1's sign-off and the ECO's layout run side by side, each with 8 threads.
 signoff:
 	$(MAKE) flow-eco NUM_CORES=8
-	$(MAKE) -k views signoff-run fourstate gates scan clocks NUM_CORES=8 SCAN_DB=$(FINAL_RESULTS)/6_final.odb
+	$(MAKE) -j2 -k signoff-base flow-lane-swap NUM_CORES=8
+	$(MAKE) -k lane-swap-views lane-swap-signoff lane-swap-checks NUM_CORES=8
+
+signoff-base:
+	$(MAKE) -j1 -k views signoff-run fourstate gates scan clocks NUM_CORES=8 SCAN_DB=$(FINAL_RESULTS)/6_final.odb
 
 signoff-run:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record

@@ -85,7 +85,10 @@ Synthesis
 
 Synthesis reads the SystemVerilog through ``read_slang`` at the slow corner
 (``LIB_FILES`` is the slow list), and the flow carries both corners
-(``CORNERS = slow fast``, each with the SRAM's own view) from then on. On this
+(``CORNERS = slow fast``, each with the SRAM's own view) from then on. The slow
+corner is 1.08 V and 125 C for the standard cells and the SRAM. The kit has
+no SRAM view at -40 C, so the fast corner reads the SRAM at 1.32 V and -55 C
+beside the standard cells at 1.32 V and -40 C, as sign-off does. On this
 kit ABC's delay script gives slow logic, so ``ABC_AREA = 1`` is used (its
 script still maps for delay). ABC leaves about as many buffers as logic cells,
 and ``REMOVE_ABC_BUFFERS = 1`` takes them out before the floorplan, so cells
@@ -381,3 +384,106 @@ own routes or a SPEF (``CLOCK_SPEF``). The first clock reports read
 ``route.guide`` before estimating global-route parasitics, which drops the
 routes held in the database, and every arrival came out 0.4 to 1.0 ns early
 (run route-1).
+
+Release 1.2: lane-exchange ECO
+------------------------------
+
+Release 1.2 adds ``DAC_LANES`` as a functional ECO on ``eco2/6_final.odb``
+(Pipit-DPD plan, Release 1.2). Release 1.1's RTL, constraints and flow are
+untouched, so ``make flow-eco`` still builds its database; the change lives in
+``eco/lane_swap/`` as patches to the RTL, the model and the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - does
+   * - ``lane-swap-copy``
+     - ``scripts/eco_copy.sh lane_swap``: copies ``rtl/``, ``model/`` and
+       ``tb/`` to ``build/lane_swap/src``, applies every patch and writes the
+       copy's ``design.json``
+   * - ``lane-swap-synth``
+     - ORFS synthesis of the patched RTL with the base's settings, in
+       ``build/lane_swap/flow``
+   * - ``flow-lane-swap``
+     - the patch (``flow/eco_cones.py``), the ECO (``flow/eco_functional.tcl``)
+       into the variant ``lane_swap``, then its final report and GDS
+   * - ``lane-swap-bench``, ``lane-swap-function``
+     - the sign-off's function checks on the patched copy
+   * - ``lane-swap-views``, ``lane-swap-signoff``, ``lane-swap-checks``
+     - hand-off views of the ECO database, its whole ``signoff run``, and the
+       four-state, gate, scan shift and clock checks on it
+
+The patch
+~~~~~~~~~
+
+``flow/eco_cones.py`` compares the synthesized netlists of release 1.1 and of
+the patched RTL. Synthesis maps unchanged logic afresh (even ``pipit_lms``
+and the peaking table path, whose RTL did not change, came out with a few
+gates more or less), so gate structure alone would mark 368 registers as
+changed and copy 4,371 gates. Registers are therefore compared by function:
+
+* Modules whose RTL is unchanged keep every register, and their outputs are
+  the same signals in both netlists.
+* The two changed modules with logic of their own, the configuration and the
+  drive output flops, are compared with Yosys (``equiv_make``,
+  ``equiv_simple``, ``equiv_induct``), which proves the next state of each
+  register equal with the registers equal. A register that fails is changed.
+* The control unit, the drives and the top only pass the select through and
+  are compared by structure.
+
+For each changed input the cone of the new netlist is copied, down to the first
+net that release 1.1's netlist holds. An old net is named by its driver's pin
+and the register and macro pins that it feeds, since those keep their names in
+the routed database, and the ECO takes the one of them nearest to the new
+cell. The patch of this release (``build/lane_swap/patch/report.txt``) holds
+the 2 new flops, 67 changed register inputs (the 64 DAC data flops, bits 1:0
+of the first status word and its error flag) and 328 gates, and reuses 109
+old nets. This is the plan's expectation exactly.
+
+The ECO
+~~~~~~~
+
+``flow/eco_functional.tcl`` reads the patch and the routed database and:
+
+* records every net's pins, every cell and the fill, removes the fill and
+  starts an incremental global route
+* creates the new flops under their register names, as scan flops, and the
+  gates as ``eco_lane_swap_N``, and connects them
+* reconnects the changed register inputs and removes the start gates that
+  are left without a load, back through their inputs
+* places each new cell at the centre of the cells it connects to and legalizes
+  with every start cell locked, so no start cell moves
+* repairs slew, capacitance and fanout of the new nets with every start cell
+  and net held (``setDoNotTouch``), takes the wires off every net whose pins
+  changed and no other, routes, and extracts
+* repairs setup (0.05 ns margin) and hold (0.03 ns) on the extracted
+  parasitics, again with the start held, so only new paths change. Start
+  paths keep their release 1.1 slack, which lies above these margins. The nets
+  that this round changed lose their wires and are routed again, and the
+  result is extracted.
+* puts back every start fill cell that no new cell covers, fills the gaps
+  beside the new cells, and stops if a clock net changed beyond the leaves
+  that took the new flops
+
+Decisions on the new flops:
+
+* Clock: each flop joins the nearest leaf net of the control clock that has
+  fewer than 8 sinks (the kit's fanout limit), and sits at the centre of that
+  leaf's flops, so that its clock arrives as theirs does. The tree's buffers,
+  gates and trunk are unchanged; [frozen] lists the two leaves' new sinks.
+* Reset and scan enable: those of the nearest flop on the same leaf, which is
+  the synchronizer's output after its test-mode select.
+* Scan: each flop enters that neighbour's chain just ahead of it, so every
+  register stays scannable and one clk_smp chain grows by each flop; ``make
+  lane-swap-checks`` traces and shifts the chains of the ECO database.
+
+The detailed router does not keep the wires that it is given. With only the
+wires of the changed nets taken off (493 nets in the trial of run
+lane-swap-1), it ripped up and routed again most nets of the block, and
+sign-off's ``nets_rerouted`` counted 36,640 against the goal of 600. The sign-off
+command's help (``signoff help closing``, ECOs) gives the way to hold them: route the
+changed nets in a scratch session read from DEF, with every other net made a
+special net with its shapes as special wires, and splice their wiring back.
+That is not built yet, so the goal stays open in ``signoff/pending``.

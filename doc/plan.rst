@@ -465,7 +465,8 @@ ECO on the routed database
   Each flop enters that neighbour's scan chain just ahead of it, which
   lengthens a clk_smp chain by one. Chain descriptions and patterns for test
   are made from the ECO database.
-* Only nets whose pins changed are routed again. Drive, setup and hold are
+* Only nets whose pins changed are to be routed again (goal
+  ``nets_rerouted``). Drive, setup and hold are
   repaired on the new cells and nets alone, with every start cell and net
   held and the clock tree untouched. The result is timed with extracted
   parasitics at both corners, filled and written as GDS.

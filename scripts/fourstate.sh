@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "${BASH_SOURCE[0]}")/.."
 
 usage() {
-  echo "usage: scripts/fourstate.sh [--drop-reset MODULE:SIGNAL]" >&2
+  echo "usage: scripts/fourstate.sh [--design FILE] [--drop-reset MODULE:SIGNAL]" >&2
   exit 2
 }
 
@@ -15,11 +15,20 @@ fail() {
 
 # OPTIONS
 # --drop-reset removes the reset assignment of one flop from a copy of the RTL, so that the check
-# can be seen to fail. rtl/ itself is never touched.
+# can be seen to fail. rtl/ itself is never touched. --design reads the RTL files of another design
+# description, such as an ECO's patched copy, and puts the results in a folder of its own.
 drop_module=""
 drop_signal=""
+design=design.json
+out=build/fourstate
 while [ $# -gt 0 ]; do
   case "$1" in
+    --design)
+      [ $# -ge 2 ] || usage
+      design="$2"
+      out="build/fourstate/$(basename "$(dirname "$(dirname "$2")")")"
+      shift 2
+      ;;
     --drop-reset)
       [ $# -ge 2 ] || usage
       drop_module="${2%%:*}"
@@ -46,19 +55,18 @@ cell_primitives="$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
 cell_models="$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
 bench=tests/fourstate/pipit_fourstate_tb.sv
 
-for file in "$sram_model" "$sram_core" "$cell_primitives" "$cell_models" "$bench" design.json; do
+for file in "$sram_model" "$sram_core" "$cell_primitives" "$cell_models" "$bench" "$design"; do
   [ -f "$file" ] || fail "missing $file"
 done
 
-mapfile -t rtl_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t rtl_files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 [ "${#rtl_files[@]}" -gt 0 ] || fail "no RTL files in design.json"
 for file in "${rtl_files[@]}"; do
   [ -f "$file" ] || fail "missing $file"
 done
 
-out=build/fourstate
 if [ -n "$drop_module" ]; then
-  out=build/fourstate/drop_reset
+  out="$out/drop_reset"
 fi
 rm -rf "$out/rtl" "$out/pipit_fourstate.vvp" "$out/compile.log" "$out/run.log"
 mkdir -p "$out"
@@ -66,7 +74,7 @@ mkdir -p "$out"
 # BAD INPUT
 # The first assignment to the signal inside an 'if (!rst...)' branch of the module's file is deleted.
 if [ -n "$drop_module" ]; then
-  source_file="rtl/$drop_module.sv"
+  source_file="$(dirname "${rtl_files[0]}")/$drop_module.sv"
   [ -f "$source_file" ] || fail "missing $source_file"
   mkdir -p "$out/rtl"
   copy="$out/rtl/$drop_module.sv"
