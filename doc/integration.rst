@@ -411,12 +411,51 @@ The chip's reset control must keep to the rules below.
        host loads every bin of both tables before the drive is used, because
        the drive of a sample whose bin, or whose next bin below 511, was
        never written is undefined.
+   * - lane order
+     - A reset clears ``DAC_LANES`` (release 1.2). An instance whose DACs take
+       I and Q the other way round writes it again after each reset, before
+       its first sample and before its first ``CAL_START``, since a write
+       reaches back to the samples of the 26 cycles before it and a
+       calibration refuses the write until it ends.
 
 Once up, ``up_ready`` stays at 1 until ``rst_smp_n`` falls again. The block
 never stalls the upstream port, and ``rst_obs_n`` does not change
 ``up_ready``. A reset of the observation side alone leaves the sample path
 running, abandons a calibration in progress and refuses ``CAL_START`` with
 ``PEER_RESET`` until its release has crossed.
+
+Lane order
+----------
+
+Release 1.2 adds ``DAC_LANES`` (register 0x009) to the register map of the
+interface specification (Registers). Bit 0 exchanges the words on
+``dac_main_i`` and ``dac_main_q``, and bit 1 those on ``dac_peak_i`` and
+``dac_peak_q``. The chip sets each of its two instances on its own, so each
+instance can match the lane order of its DACs, and the routing from the
+block's pins to the DACs need not cross over. With both bits at 0 the block
+behaves as release 1.1 at every port, except that a ``REG_READ`` or
+``REG_WRITE`` of 0x009 is accepted (release 1.1 refused it with
+``BAD_REQUEST``), so software can tell the releases apart by that read. The
+exchange changes no pin, no port timing and no view other than the netlist,
+GDS and SPEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 10 54
+
+   * - number
+     - name
+     - access
+     - reset
+     - use at the chip level
+   * - 0x009
+     - ``DAC_LANES``
+     - RW
+     - 0x0000
+     - written after each reset, before the first sample and the first
+       ``CAL_START``; refused with ``BUSY`` while a calibration runs; the
+       drive on the ports three cycles after the write's packet is the first
+       in the new order
 
 Scan
 ----
@@ -702,6 +741,11 @@ for each view (``view-gds``, ``view-lef``, ``view-lib``, ``view-netlist``,
 The SPEF views come from one extraction with the kit's rules. The typical one
 is that extraction, and the slow and fast ones have their capacitance scaled
 by 1.12 and 0.88, as sign-off scales its own extraction.
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C). The kit has no SRAM view at -40 C, so the fast view rests on
+the SRAM's view at 1.32 V and -55 C beside the standard cells at -40 C, as
+the flow and sign-off do at the fast corner.
 
 Each Liberty view is written in a session with only its own corner and its
 own SPEF loaded. With several corners loaded, the fast view takes the slow

@@ -471,6 +471,14 @@ was not kept. We found no input sequence that
 the specification allows in which any of them changes a port, and the wider
 checks of the bench (see Unchecked cycles) hold every cycle in which they act.
 
+Only a failing run of the bench catches a mutant. The check reads the RTL
+with a Yosys script of its own in its build folder (``mutants/read_slang.ys``
+in run function-2), which calls ``read_slang`` with ``--ignore-assertions``
+and then ``chformal -remove``. An assertion in the RTL therefore cannot answer
+a survivor. The command's help describes the same reading (the RTL as Yosys
+reads it, without assertions), so the open item is the project's and not a
+fault of the command.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 26 66
@@ -545,10 +553,14 @@ checks of the bench (see Unchecked cycles) hold every cycle in which they act.
        the tests that judge them pass with the mutant.
 
 Mutants 1, 16 and 30 act on the regional clock gates alone, and 103 and 106
-on a gate enable alone. The sign-off bench sees only the ports, so they
-survive its draw. The gate simulation (``make gates``) holds every gate to
-the edges that the interface specification gives, and it fails on each of
-them when the change is applied to a copy of the RTL:
+on a gate enable alone. By the interface specification's own rule (Regional
+clock gates) the gates change nothing at the ports, so no port-level test can
+catch these mutants, and the check's proof gave no answer for them within its
+limit. The gate simulation (``make gates``) holds every gate to the edges that
+the interface specification gives, and it fails on each of them when the
+change is applied to a copy of the RTL. It catches all three gate mutants of
+the first draw. It reads the gates inside the design, which a bench of the
+check must not do, so it does not count in the check:
 
 .. list-table::
    :header-rows: 1
@@ -583,6 +595,97 @@ reference model catches it in ``cal_lag0``, ``cal_lag15`` and ``cal_half``.
 Mutant 9 (bit 8 of the imaginary sum inverted) shifted the sum by less than
 one step of ``CAL_PEAK`` in random cases. ``cal_constant`` catches it, with
 ``CAL_PEAK`` one above the model's.
+
+The patched copy of release 1.2 draws two of the 30 mutants in the changed
+RTL, the ``DAC_LANES`` write enable inverted (9) and a bit of the main output
+select inverted (18). The patched testbench catches both (``rx_slot``), and the
+other survivors are the six above, so the ECO's draw stands at 24 of 30 too
+(``make lane-swap-function``, 17 of 20 in control logic).
+
+Release 1.2: lane exchange
+--------------------------
+
+The lane exchange (interface specification, Lane exchange) is checked by the
+patched copy of the testbench that the ECO builds (``make lane-swap-bench``),
+which keeps every check of release 1.1 and its twelve runs. The check of each
+cycle compares all four drive words with the prediction in the lane order
+that stands for that cycle: a write accepted in cycle *c* acts from cycle
+*c* + 3, and a reset clears it. In the traffic and slot tests each change of
+order must fall between two compared drives whose I and Q words differ on the
+changed path, so every write there pins *c* + 3 as the first drive in the new
+order and *c* + 2 as the last in the old.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - lane-exchange checks
+   * - ``test=packets``
+     - reads and writes of 0x009 in the vector stream; then writes in traffic
+       through every order (0, 1, 3, 2, 0, 3, 0, 2, 1, 0), each read back in
+       the next cycle; writes with bits 15:2 set; five writes back to back; a
+       write undone one cycle later; a write refused with ``BUSY`` in a
+       calibration
+   * - ``test=rx_slot``
+     - a write in a short slot while the drives before it still leave; in a
+       long slot with the drive gates stopped, writes in its first and last
+       cycles and a read back, and the first drive after the slot in the new
+       order
+   * - ``test=reset_smp``
+     - ``DAC_LANES`` = 3 in traffic into a functional reset and into both
+       test-mode pulses, read as 0 after each, drives in the normal order
+       after each; random writes in the random activity
+   * - ``test=reset_obs``, ``test=reset_both``
+     - the register kept through an ``rst_obs_n`` pulse, cleared by each
+       ``rst_smp_n`` release; random writes
+   * - ``test=cal_lag15``
+     - the whole calibration with both paths exchanged and an outside loop
+       whose DACs undo it, with the model's results
+   * - ``test=cal_lag0``, ``test=cal_half``, ``test=cal_abort``
+     - a write refused with ``BUSY`` in the search, with the old order kept
+   * - ``test=workload``
+     - no change: latency 29 and 1,000 samples per 1,000 cycles
+
+The vectors of release 1.1 still expect ``BAD_REQUEST`` for the two packets to
+0x009 in the ``packets`` stream, so the patched testbench answers those from
+its own register model, and fails if such a packet comes during a
+calibration. Regenerating the vectors with the patched model changes only
+those two status words.
+
+Each new check was seen to fail on a broken copy of the patched RTL. The
+copies are patches in ``eco/lane_swap/faults``, applied after
+``scripts/eco_copy.sh lane_swap`` with ``patch -p1 -d build/lane_swap/src``,
+and each was run with ``make lane-swap-bench``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - broken copy
+     - failing runs
+     - first failing check
+   * - peaking select inverted
+     - all twelve
+     - the drive of every compared cycle in the wrong order
+   * - write lands one cycle late
+     - packets, rx_slot, reset runs
+     - the drive of cycle *c* + 3 and the read in cycle *c* + 1
+   * - register without reset
+     - reset_smp (both seeds), reset_both
+     - the read after the first reset, and the drives after a test-mode pulse
+   * - write dropped in a receive slot
+     - rx_slot
+     - the drive of *c* + 3 in the short slot and the read in the long slot
+   * - write not refused while busy
+     - cal_lag0, cal_lag15, cal_half, cal_abort, packets
+     - the status of the write (error 0, expected ``BUSY``)
+   * - status word not masked
+     - packets and the reset runs
+     - the status word of a write with bits 15:2 set
+
+The clean patched copy passes all twelve runs (design 14 of 14, bench 16 of
+16). Its mutant draw is in Mutants.
 
 Project checks
 --------------
