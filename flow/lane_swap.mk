@@ -32,7 +32,7 @@ lane-swap-synth: lane-swap-copy
 		synth
 
 flow-lane-swap: flow-eco lane-swap-synth
-	$(MAKE) -f $(PROJECT_DIR)/flow/flow.mk $(LANE_SWAP_RESULTS)/6_final.odb
+	$(MAKE) -C $(PROJECT_DIR) $(LANE_SWAP_RESULTS)/6_final.odb
 
 # PATCH
 $(LANE_SWAP)/patch/old.json: $(RESULTS)/1_2_yosys.v
