@@ -6,7 +6,7 @@ include flow/views.mk
 include flow/lane_swap.mk
 
 .PHONY: all cases bench function fourstate gates scan clocks picture early ci signoff signoff-base signoff-run clean \
-	lane-swap-bench lane-swap-function lane-swap-signoff lane-swap-checks lane-swap-views lane-swap-views-commit
+	lane-swap-bench lane-swap-function lane-swap-signoff lane-swap-checks lane-swap-views lane-swap-views-commit lane-swap-picture
 
 all: function flow-place
 
@@ -73,6 +73,11 @@ lane-swap-views:
 
 lane-swap-views-commit:
 	$(MAKE) views-commit $(LANE_SWAP_VIEWS) VIEWS_COMMIT_DIR=$(CURDIR)/views
+
+# The ECO's new cells and flops are highlighted
+lane-swap-picture:
+	$(MAKE) picture PICTURE_DB=$(LANE_SWAP_DB) PICTURE_PNG=$(CURDIR)/runs/lane_swap.png \
+		PICTURE_HIGHLIGHT="eco_lane_swap_* *dac_lanes*"
 
 lane-swap-signoff: lane-swap-copy
 	signoff run $(LANE_SWAP_CONFIG) -j $(SIGNOFF_JOBS) --record

@@ -592,8 +592,10 @@ puts $dropped_file [join $dropped "\n"]
 close $dropped_file
 
 # CLOCK TREE
-# Only the leaves that took the new flops may change
+# Only the leaves that took the new flops may change. An antenna diode that the repair put on a clock
+# net that the router laid again is no part of the tree, and is listed.
 set clock_changes {}
+set clock_diodes {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -605,7 +607,15 @@ foreach net [$block getNets] {
     continue
   }
   set before [dict get $clock_before $name]
-  set added [lmap pin $pins {expr {$pin ni $before ? $pin : [continue]}}]
+  set added {}
+  foreach pin [lmap pin $pins {expr {$pin ni $before ? $pin : [continue]}}] {
+    set inst [$block findInst [lindex $pin 0]]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      lappend clock_diodes "$name [lindex $pin 0]"
+    } else {
+      lappend added $pin
+    }
+  }
   set lost [lmap pin $before {expr {$pin ni $pins ? $pin : [continue]}}]
   set new_names [lmap inst [dict values $new_insts] {$inst getName}]
   if {[llength $lost] > 0 || [llength [lmap pin $added {expr {[lindex $pin 0] in $new_names ? [continue] : $pin}}]] > 0} {
@@ -615,6 +625,7 @@ foreach net [$block getNets] {
 if {[llength $clock_changes] > 0} {
   utl::error FLW 54 "eco: clock nets changed beyond the new flops: [lrange $clock_changes 0 9]"
 }
+puts "eco: [llength $clock_diodes] antenna diodes on clock nets: $clock_diodes"
 
 puts "eco: [llength $rerouted] nets with changed pins"
 set rerouted_file [open $::env(ECO_REPORTS)/rerouted.txt w]
