@@ -22,6 +22,9 @@ FLATTEN = read_liberty -lib $(CELL_LIB); read_liberty -lib $(SRAM_LIB); read_ver
 
 .PHONY: lane-swap-copy lane-swap-synth flow-lane-swap
 
+# A failed step leaves no result that a later make would take as made
+.DELETE_ON_ERROR:
+
 lane-swap-copy:
 	cd $(PROJECT_DIR) && scripts/eco_copy.sh lane_swap
 
@@ -64,4 +67,5 @@ $(LANE_SWAP_RESULTS)/6_final.odb: $(VARIANTS)/eco2/6_final.odb $(LANE_SWAP_PATCH
 		openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(PROJECT_DIR)/flow/eco_functional.tcl \
 		> $(LANE_SWAP_LOGS)/6_0_eco.log 2>&1 || { tail -20 $(LANE_SWAP_LOGS)/6_0_eco.log; exit 1; }
 	cp $(VARIANTS)/eco2/6_1_fill.sdc $(LANE_SWAP_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=lane_swap do-6_report do-gds
+	$(ORFS) -j1 FLOW_VARIANT=lane_swap do-6_report
+	$(ORFS) -j1 FLOW_VARIANT=lane_swap do-gds
