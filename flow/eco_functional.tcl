@@ -369,6 +369,48 @@ set removed_file [open $::env(ECO_REPORTS)/removed.txt w]
 puts $removed_file [join $removed "\n"]
 close $removed_file
 
+# FANOUT OF START NETS
+# A start net keeps its driver, so where the new loads would take it past the fanout limit of 8 they
+# move behind one new buffer beside them
+set fanout_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || ![dict exists $pins_before [$net getName]]} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set moved [lmap iterm $loads {expr {[dict exists $start_cells [[$iterm getInst] getName]] ? [continue] : $iterm}}]
+  if {[llength $loads] - [llength $moved] + 1 > 8} {
+    utl::error FLW 56 "eco: [$net getName] has no room for a buffer ([llength $loads] loads)"
+  }
+  set name "eco_lane_swap_fanout_$fanout_buffers"
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $name]
+  set output [odb::dbNet_create $block "eco_fanout_net_$fanout_buffers"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  set xs {}
+  set ys {}
+  foreach iterm $moved {
+    set inst [$iterm getInst]
+    $iterm disconnect
+    $iterm connect $output
+    lassign [inst_xy $inst] x y
+    foreach key [dict keys $new_insts] {
+      if {[dict get $new_insts $key] eq $inst && [dict exists $places $key]} {
+        lassign [dict get $places $key] x y
+      }
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  dict set new_insts $name $buffer
+  dict set places $name [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  incr fanout_buffers
+  puts "eco: [$net getName] ([llength $loads] loads) drives [llength $moved] new loads through $name"
+}
+
 # PLACEMENT
 # Start cells are locked while the new ones are legalized, so that none of them moves. Each new cell
 # then holds its place too, so that a later round moves only what it adds.
@@ -422,11 +464,14 @@ foreach inst [$block getInsts] {
 }
 place_new
 
-# ROUTES OF THE CHANGED NETS
-# Each round takes the wires off every net whose pins it changed, and no other. The detailed router
-# still rips up and routes again many of the nets that keep their wires (run lane-swap-1).
+# ROUTES
+# The first round takes the wires off every signal and clock net and routes them all again along their
+# global routes, as the timing ECO does. The detailed router does not keep the wires that it is given:
+# with only the changed nets' wires taken off, it laid most nets again and left 74 clock nets open and
+# 9,800 minimum-area faults on the double-width clock routes (run lane-swap-1). A later round takes
+# the wires off only the nets whose pins it changed.
 set rerouted {}
-proc route_changed {pins_round} {
+proc route_changed {pins_round every} {
   set block [ord::get_db_block]
   set count 0
   foreach net [$block getNets] {
@@ -434,10 +479,11 @@ proc route_changed {pins_round} {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
-    if {[dict exists $pins_round $name] && [dict get $pins_round $name] eq [net_pins $net]} {
+    set changed [expr {![dict exists $pins_round $name] || [dict get $pins_round $name] ne [net_pins $net]}]
+    if {!$changed && !($every && [$net getWire] ne "NULL")} {
       continue
     }
-    if {$name ni $::rerouted} {
+    if {$changed && $name ni $::rerouted} {
       lappend ::rerouted $name
     }
     incr count
@@ -445,7 +491,7 @@ proc route_changed {pins_round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: $count nets with changed pins to route"
+  puts "eco: $count nets to route"
   global_route -end_incremental
   if {$count == 0} {
     return 0
@@ -483,7 +529,7 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 hold_start 0
 place_new
-route_changed $pins_before
+route_changed $pins_before 1
 extracted_timing eco_round1
 
 # ROUND 2: TIMING
@@ -499,7 +545,7 @@ repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 hold_start 0
 place_new
-if {[route_changed $pins_round2] > 0} {
+if {[route_changed $pins_round2 0] > 0} {
   extracted_timing eco_round2
 }
 write_db $::env(ECO_REPORTS)/eco_routed.odb
