@@ -263,8 +263,9 @@ puts "eco: $reconnected register inputs connected to their new cones"
 # Each new flop joins the leaf net of its clock nearest to the gate that drives its input, among those
 # with fewer than 8 sinks, and sits at the centre of that leaf's flops, so that its clock arrives as
 # theirs does. Its input cone is the deep path (packet decode); its output only fans out through
-# buffers, which a long wire suits better. It takes the reset and scan
-# enable of the nearest flop on that leaf, and enters that flop's scan chain just ahead of it.
+# buffers, which a long wire suits better. It takes the reset and scan enable of the nearest flop on
+# that leaf whose net has room under the fanout limit of 8, and enters the nearest flop's scan chain
+# just ahead of it.
 foreach endpoint $eco_endpoints {
   lassign $endpoint name pin source
   if {![dict exists $new_insts $name] || $pin ne "CLK"} {
@@ -312,8 +313,24 @@ foreach endpoint $eco_endpoints {
   if {$neighbour eq ""} {
     utl::error FLW 53 "eco: no scan flop on the leaf of $name"
   }
-  [$inst findITerm RESET_B] connect [[$neighbour findITerm RESET_B] getNet]
-  [$inst findITerm SCE] connect [[$neighbour findITerm SCE] getNet]
+  foreach pin {RESET_B SCE} {
+    set chosen ""
+    foreach sink [lsort -command [list apply {{xy a b} {
+      set da [expr {abs([lindex [inst_xy $a] 0] - [lindex $xy 0]) + abs([lindex [inst_xy $a] 1] - [lindex $xy 1])}]
+      set db [expr {abs([lindex [inst_xy $b] 0] - [lindex $xy 0]) + abs([lindex [inst_xy $b] 1] - [lindex $xy 1])}]
+      expr {$da < $db ? -1 : ($da > $db ? 1 : 0)}
+    }} $xy] [lmap sink $sinks {expr {[$sink findITerm $pin] ne "NULL" ? $sink : [continue]}}]] {
+      set net [[$sink findITerm $pin] getNet]
+      if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] < 8} {
+        set chosen $net
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      utl::error FLW 57 "eco: no $pin net with room on the leaf of $name"
+    }
+    [$inst findITerm $pin] connect $chosen
+  }
   set chain_net [[$neighbour findITerm SCD] getNet]
   [$neighbour findITerm SCD] disconnect
   [$inst findITerm SCD] connect $chain_net
