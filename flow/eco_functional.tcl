@@ -263,9 +263,9 @@ puts "eco: $reconnected register inputs connected to their new cones"
 # Each new flop joins the leaf net of its clock nearest to the gate that drives its input, among those
 # with fewer than 8 sinks, and sits at the centre of that leaf's flops, so that its clock arrives as
 # theirs does. Its input cone is the deep path (packet decode); its output only fans out through
-# buffers, which a long wire suits better. It takes the reset and scan enable of the nearest flop on
-# that leaf whose net has room under the fanout limit of 8, and enters the nearest flop's scan chain
-# just ahead of it.
+# buffers, which a long wire suits better. It takes the nearest reset and scan-enable nets that have
+# room under the fanout limit of 8 (the reset's from the synchronizer's own tree), and enters the
+# nearest flop's scan chain just ahead of it.
 foreach endpoint $eco_endpoints {
   lassign $endpoint name pin source
   if {![dict exists $new_insts $name] || $pin ne "CLK"} {
@@ -313,21 +313,33 @@ foreach endpoint $eco_endpoints {
   if {$neighbour eq ""} {
     utl::error FLW 53 "eco: no scan flop on the leaf of $name"
   }
-  foreach pin {RESET_B SCE} {
-    set chosen ""
-    foreach sink [lsort -command [list apply {{xy a b} {
-      set da [expr {abs([lindex [inst_xy $a] 0] - [lindex $xy 0]) + abs([lindex [inst_xy $a] 1] - [lindex $xy 1])}]
-      set db [expr {abs([lindex [inst_xy $b] 0] - [lindex $xy 0]) + abs([lindex [inst_xy $b] 1] - [lindex $xy 1])}]
-      expr {$da < $db ? -1 : ($da > $db ? 1 : 0)}
-    }} $xy] [lmap sink $sinks {expr {[$sink findITerm $pin] ne "NULL" ? $sink : [continue]}}]] {
-      set net [[$sink findITerm $pin] getNet]
-      if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] < 8} {
-        set chosen $net
-        break
-      }
+  # Flops on the same reset and scan enable: the reset's references in the patch, and every scan flop
+  set reset_refs {}
+  foreach data $eco_endpoints {
+    lassign $data data_name data_pin data_source
+    if {$data_name eq $name && $data_pin eq "RESET_B"} {
+      set reset_refs [lrange [lindex $data_source 1] 1 end]
     }
+  }
+  set scan_flops {}
+  foreach other [$block getInsts] {
+    if {[$other findITerm SCE] ne "NULL" && [dict exists $start_cells [$other getName]]} {
+      lappend scan_flops $other
+    }
+  }
+  foreach pin {RESET_B SCE} {
+    if {$pin eq "RESET_B"} {
+      set candidates [reference_candidates $reset_refs]
+    } else {
+      set candidates [lmap other $scan_flops {list [[$other findITerm SCE] getNet] [inst_xy $other]}]
+    }
+    set roomy [lmap candidate $candidates {
+      set net [lindex $candidate 0]
+      expr {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] < 8 ? $candidate : [continue]}
+    }]
+    set chosen [nearest $roomy $xy]
     if {$chosen eq ""} {
-      utl::error FLW 57 "eco: no $pin net with room on the leaf of $name"
+      utl::error FLW 57 "eco: no $pin net with room for $name"
     }
     [$inst findITerm $pin] connect $chosen
   }
