@@ -494,11 +494,11 @@ foreach inst [$block getInsts] {
 place_new
 
 # ROUTES
-# The first round takes the wires off every signal and clock net and routes them all again along their
-# global routes, as the timing ECO does. The detailed router does not keep the wires that it is given:
-# with only the changed nets' wires taken off, it laid most nets again and left 74 clock nets open and
-# 9,800 minimum-area faults on the double-width clock routes (run lane-swap-1). A later round takes
-# the wires off only the nets whose pins it changed.
+# Each round takes the wires off only the nets whose pins it changed, and the router keeps every other
+# wire. Run lane-swap-1 did so and sign-off found 74 clock nets open, 9,800 minimum-area faults and
+# 36,640 nets with changed wires; run lane-swap-2 routed every net again and found the same faults on a
+# route that the router had left clean. Both came from extract_parasitics, which rewrote the wires of
+# the ECO's own session after the route (flow/eco_extract.tcl), not from the router.
 set rerouted {}
 proc route_changed {pins_round every} {
   set block [ord::get_db_block]
@@ -535,12 +535,15 @@ proc route_changed {pins_round every} {
 }
 
 # The kit's rules hold one process corner; sign-off scales capacitance by 1.12 at slow and 0.88 at
-# fast, and so does this copy
-define_process_corner -ext_model_index 0 X
+# fast, and so does this copy. The extraction runs in a session of its own on a written copy of the
+# database, since extract_parasitics rewrites the wires of the database that it reads
+# (flow/eco_extract.tcl).
 proc extracted_timing {name} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
   set spef $::env(ECO_REPORTS)/$name
-  write_spef $spef.spef
+  write_db $spef.odb
+  exec env EXTRACT_DB=$spef.odb EXTRACT_SPEF=$spef.spef FLOW_HOME=$::env(FLOW_HOME) \
+    openroad -no_init -no_splash -exit -threads 1 $::env(FLOW_SCRIPTS)/eco_extract.tcl > $spef.log 2>@1
+  file delete $spef.odb
   foreach {corner factor} {slow 1.12 fast 0.88} {
     exec awk -v factor=$factor -f $::env(FLOW_SCRIPTS)/spef_scale.awk $spef.spef > ${spef}_$corner.spef
     read_spef -corner $corner ${spef}_$corner.spef
@@ -558,7 +561,7 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 hold_start 0
 place_new
-route_changed $pins_before 1
+route_changed $pins_before 0
 extracted_timing eco_round1
 
 # ROUND 2: TIMING

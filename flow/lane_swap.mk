@@ -56,7 +56,7 @@ $(LANE_SWAP_PATCH): $(LANE_SWAP)/patch/old.json $(LANE_SWAP)/patch/new.json $(PR
 	mv $@.partial $@
 
 # ECO
-LANE_SWAP_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,eco_functional.tcl fastroute.tcl global_route_pre.tcl spef_scale.awk) \
+LANE_SWAP_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,eco_functional.tcl eco_extract.tcl fastroute.tcl global_route_pre.tcl spef_scale.awk) \
 	$(PROJECT_DIR)/constraints/func.sdc
 
 $(LANE_SWAP_RESULTS)/6_final.odb: $(VARIANTS)/eco2/6_final.odb $(LANE_SWAP_PATCH) $(LANE_SWAP_SCRIPTS)
