@@ -494,11 +494,13 @@ foreach inst [$block getInsts] {
 place_new
 
 # ROUTES
-# Each round takes the wires off only the nets whose pins it changed, and the router keeps every other
-# wire. Run lane-swap-1 did so and sign-off found 74 clock nets open, 9,800 minimum-area faults and
-# 36,640 nets with changed wires; run lane-swap-2 routed every net again and found the same faults on a
-# route that the router had left clean. Both came from extract_parasitics, which rewrote the wires of
-# the ECO's own session after the route (flow/eco_extract.tcl), not from the router.
+# The first round takes the wires off every signal and clock net and routes them all again along their
+# global routes, as the timing ECO does; a later round takes the wires off only the nets whose pins it
+# changed. The detailed router does not keep the wires that it is given: with only the 495 changed
+# nets' wires taken off, and the extraction in a session of its own, sign-off found 74 clock nets open
+# at a buffer's input and 147 minimum-area faults on double-width clock routes that the ECO had not
+# touched (run lane-swap-2), as in run lane-swap-1. With every net routed again, the route is clean
+# once the extraction no longer rewrites it (flow/eco_extract.tcl).
 set rerouted {}
 proc route_changed {pins_round every} {
   set block [ord::get_db_block]
@@ -561,7 +563,7 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 hold_start 0
 place_new
-route_changed $pins_before 0
+route_changed $pins_before 1
 extracted_timing eco_round1
 
 # ROUND 2: TIMING
