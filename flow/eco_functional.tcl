@@ -353,6 +353,7 @@ foreach endpoint $eco_endpoints {
 # SWEEP
 # Gates that the change leaves without a load are removed, back through their inputs
 set removed {}
+set gate_gaps {}
 set work $swept_roots
 while {[llength $work] > 0} {
   set net [lindex $work end]
@@ -389,6 +390,8 @@ while {[llength $work] > 0} {
     }
   }
   lappend removed "[$driver getName] $master"
+  set box [$driver getBBox]
+  dict lappend gate_gaps [$box yMin] [list [$box xMin] [$box xMax] [$driver getOrient]]
   odb::dbInst_destroy $driver
   odb::dbNet_destroy $net
   lappend work {*}$inputs
@@ -585,8 +588,10 @@ if {[route_changed $pins_round2 0] > 0} {
 write_db $::env(ECO_REPORTS)/eco_routed.odb
 
 # FILL
-# The start fill goes back wherever no new cell took its place. The gaps that the removed fill leaves
-# beside the new cells are filled again, widest cell first, and nowhere else gains fill.
+# The start fill goes back wherever no new cell took its place. The gaps that the removed fill and the
+# removed gates leave beside the new cells are filled again, widest cell first, and nowhere else gains
+# fill. Without the removed gates' gaps, sign-off's DRC found four NWell notches (NW.b) in the
+# configuration's rows (run lane-swap-2).
 set taken {}
 foreach inst [$block getInsts] {
   if {![dict exists $start_cells [$inst getName]]} {
@@ -622,13 +627,18 @@ foreach cell $fill {
   incr kept
 }
 
+dict for {y spans} $gate_gaps {
+  foreach span $spans {
+    dict lappend freed $y $span
+  }
+}
 set fill_masters [lsort -command {apply {{a b} {expr {[$b getWidth] - [$a getWidth]}}}} \
   [lmap name $::env(FILL_CELLS) {$db findMaster $name}]]
 set new_fill 0
 dict for {y spans} $freed {
   foreach span $spans {
     lassign $span x end orient
-    set cells [lsort -integer -index 0 [dict get $taken $y]]
+    set cells [expr {[dict exists $taken $y] ? [lsort -integer -index 0 [dict get $taken $y]] : {}}]
     while {$x < $end} {
       set blocked 0
       foreach cell $cells {
