@@ -453,37 +453,54 @@ The ECO
   gates as ``eco_lane_swap_N``, and connects them
 * reconnects the changed register inputs and removes the start gates that
   are left without a load, back through their inputs
+* gives a start net that the new loads would take past a fanout of 8 one new
+  buffer, which drives those loads (three ``s0_packet_i`` bits in this
+  release), since a start net keeps its driver
 * places each new cell at the centre of the cells it connects to and legalizes
   with every start cell locked, so no start cell moves
 * repairs slew, capacitance and fanout of the new nets with every start cell
-  and net held (``setDoNotTouch``), takes the wires off every net whose pins
-  changed and no other, routes, and extracts
+  and net held (``setDoNotTouch``), takes the wires off every signal and
+  clock net, routes them all again along their global routes, as the timing
+  ECO does, and extracts a written copy of the database in an OpenROAD
+  session of its own (``flow/eco_extract.tcl``)
 * repairs setup (0.05 ns margin) and hold (0.03 ns) on the extracted
   parasitics, again with the start held, so only new paths change. Start
   paths keep their release 1.1 slack, which lies above these margins. The nets
   that this round changed lose their wires and are routed again, and the
   result is extracted.
 * puts back every start fill cell that no new cell covers, fills the gaps
-  beside the new cells, and stops if a clock net changed beyond the leaves
-  that took the new flops
+  that removed fill and removed gates leave beside the new cells, and stops
+  if a clock net changed beyond the leaves that took the new flops
 
 Decisions on the new flops:
 
-* Clock: each flop joins the nearest leaf net of the control clock that has
-  fewer than 8 sinks (the kit's fanout limit), and sits at the centre of that
-  leaf's flops, so that its clock arrives as theirs does. The tree's buffers,
+* Clock: each flop joins the leaf net of the control clock nearest to the
+  gate that drives its input, among those with fewer than 8 sinks (the kit's
+  fanout limit), and sits at the centre of that leaf's flops, so that its
+  clock arrives as theirs does. Its input cone is the deep path (the packet
+  decode), while its output fans out only through buffers. The tree's buffers,
   gates and trunk are unchanged; [frozen] lists the two leaves' new sinks.
-* Reset and scan enable: those of the nearest flop on the same leaf, which is
-  the synchronizer's output after its test-mode select.
+* Reset and scan enable: the nearest reset net of the synchronizer's tree and
+  the nearest scan-enable net, searched over the whole block, that have fewer
+  than 8 loads (every such net on the flops' own leaves had 8).
 * Scan: each flop enters that neighbour's chain just ahead of it, so every
   register stays scannable and one clk_smp chain grows by each flop; ``make
   lane-swap-checks`` traces and shifts the chains of the ECO database.
 
-The detailed router does not keep the wires that it is given. With only the
-wires of the changed nets taken off (493 nets in the trial of run
-lane-swap-1), it ripped up and routed again most nets of the block, and
-sign-off's ``nets_rerouted`` counted 36,640 against the goal of 600. The sign-off
-command's help (``signoff help closing``, ECOs) gives the way to hold them: route the
-changed nets in a scratch session read from DEF, with every other net made a
-special net with its shapes as special wires, and splice their wiring back.
-That is not built yet, so the goal stays open in ``signoff/pending``.
+Two faults came from OpenROAD and not from the patch. ``extract_parasitics``
+rewrites the wires of the session that it runs in: in run lane-swap-2 a route
+that the router had left with no violation read 1,932 faults in a 100 um box
+of OpenROAD's own checker after the extraction, and sign-off found about 9,800
+minimum-area faults, most on signal nets. The ECO therefore extracts a written
+copy in a session of its own; the SPEF is the same. The detailed router, for
+its part, does not hand back the double-width clock routes that it reads:
+with only the 495 changed nets' wires taken off, the route was clean by the
+router's count, but sign-off found 74 clock nets open at a buffer's input and
+147 minimum-area faults on clock routes whose pins had not changed (runs
+lane-swap-1 and lane-swap-2). So the ECO takes the wires off every net, which
+routes clean as the timing ECO's rounds do, and the goal of 600 nets
+rerouted stays open in ``signoff/pending``. The sign-off command's help
+(``signoff help closing``, ECOs) gives a way to hold the other wires: route
+the changed nets in a scratch session read from DEF, with every other net
+made a special net with its shapes as special wires, and splice their wiring
+back. That is the next attempt on the goal.

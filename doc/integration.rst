@@ -474,7 +474,7 @@ outside the chains.
      - clock
      - ``scan_in`` x (um)
      - ``scan_out`` x (um)
-     - flops (runs release-1 and release-2)
+     - flops (release 1.1; release 1.2 where it differs)
    * - 0
      - ``clk_smp``
      - 185.76
@@ -489,7 +489,7 @@ outside the chains.
      - ``clk_smp``
      - 888.96
      - 892.80
-     - 684
+     - 684; 686 in release 1.2
    * - 3
      - ``clk_smp``
      - 1,240.32
@@ -520,8 +520,13 @@ outside the chains.
 chains 0 to 6 an equal share, so every chain holds the count divided by seven,
 rounded down or up. Runs release-1 and release-2 stitch 4,789 ``clk_smp`` flops, which
 gives chain 6 685 flops, and ``make scan`` on each final database returned each
-chain's pattern after exactly its length.
-The tester's shift length is that of the longest chain.
+chain's pattern after exactly its length. Release 1.2's ECO enters its two
+``DAC_LANES`` flops into chain 2, each just ahead of its nearest scan flop
+(``u_control/u_config/stage_path[1]`` and ``u_control/peak_write_word[14]``),
+so chain 2 holds 686 flops and the block 4,850 scan flops; ``make
+lane-swap-checks`` shifted every chain of the ECO database (run lane-swap-2).
+The tester's shift length is that of the longest chain: 685 cycles for
+release 1.1 and 686 for release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -702,10 +707,23 @@ an idle block or a long receive slot, in which the regional gates stop.
 Hand-off views
 --------------
 
-``make views`` writes the views from the final routed database
-(``6_final.odb`` of the last ECO variant) into ``build/views``, one target
-for each view (``view-gds``, ``view-lef``, ``view-lib``, ``view-netlist``,
-``view-spef``, ``view-sdc``). ``VIEWS_DIR`` moves the output folder.
+The hand-off views are those of release 1.2, the lane-exchange ECO database
+(``results/.../lane_swap/6_final.odb``). ``make lane-swap-views`` writes them
+into ``build/views/lane_swap``, and ``make views`` writes release 1.1's from
+``eco2/6_final.odb`` into ``build/views``, one target for each view
+(``view-gds``, ``view-lef``, ``view-lib``, ``view-netlist``, ``view-spef``,
+``view-sdc``). ``VIEWS_DIR`` moves the output folder. The Liberty views are
+committed, release 1.2's in ``views/`` and release 1.1's in
+``views/release-1.1``, and each sign-off configuration compares them with a
+fresh build. The ECO changes no pin and no port's logic. In run lane-swap-2
+the LEF of the ECO database was byte for byte release 1.1's, and both SDC
+views differed from release 1.1's only in the reference register of the
+clock-relative port delays (``u_vector/x[157]`` in place of
+``u_vector/y[159]``), because the mean register clock arrival that picks it
+moved from 2.020 to 2.023 ns at slow; every delay value is the same. The
+Liberty views differ from release 1.1's, since the detailed router routed
+every net of the block again, so the chip must time with release 1.2's
+views.
 
 .. list-table::
    :header-rows: 1

@@ -518,3 +518,20 @@ pin, the slack of each macro port and the cause.
 logic in the obs band, CAP's write port and its synchronizers. Its registers
 arrive at 0.683 to 0.695 / 0.297 to 0.308 ns (slow / fast, ``make clocks``,
 run release-2), and CAP's write port at 0.52 / 0.23 ns.
+
+Release 1.2
+-----------
+
+The lane-exchange ECO keeps the tree: no buffer, gate, delay cell or trunk
+cell changes, and sign-off's ``[frozen]`` clock_tree keep lists only the two
+new ``DAC_LANES`` flops, on the control leaves ``clk_control_tree_4_level_0_2``
+(now 7 sinks) and ``clk_control_tree_3_level_0_1`` (now 8). The ECO routes every
+net again, the clock nets included, so the arrivals moved by a few
+picoseconds. ``make lane-swap-checks`` on the ECO database of run lane-swap-2,
+with the sign-off run's extraction: at slow, insertion delay 2.363 ns for
+``clk_smp`` and 0.695 ns for ``clk_obs``, skew 0.549 ns across ``clk_smp``,
+G_CAL 0.228, G_LOOKUP 0.220, G_MAIN 0.368, G_PEAK 0.348 and ``clk_obs``
+0.013 ns, and gate arrivals +0.029 to +0.116 ns of the plan; at fast,
+insertion 1.065 ns and skew 0.247 ns. Every figure is within 7 ps of
+release 1.1's. The macro clock arrivals of Macro clocks above were not
+measured again on the ECO database.

@@ -745,8 +745,9 @@ about 10 s. It fails unless each gate was seen open, stopped and opened by
 count of N + 4 and a drive enable without the output sample flag were each
 seen to fail, and a missing simulator ends the run with ``GATES FAIL``.
 
-The skew figures are taken over flip-flops. The macro clocks are planned 0.4 ns ahead of their input
-registers, so they are reported beside the figure but not judged. The DAC output flops are judged with
+The skew figures are taken over flip-flops. The macro clocks are planned about 0.6 ns ahead of their
+input registers (trunk plan, Macro clocks, which also gives where release 1.1 clocks some macro ports with
+the registers), so they are reported beside the figure but not judged. The DAC output flops are judged with
 the rest. The fast-corner plan of each gate is its slow figure times 0.46, the fast-to-slow ratio that the
 trunk showed at global route in run closure-1 (``scripts/clock_plan.tcl``).
 

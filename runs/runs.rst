@@ -124,3 +124,21 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 0
      - clean
      - 794,291
+   * - lane-swap-1
+     - e5cd022 to 646007b (release 1.1's database)
+     - lane-exchange ECO: patch, trial, first whole sign-off of the ECO (routing faults), fanout and reset fixes
+     - +0.24 (ECO's extraction)
+     - 
+     - +0.04 (ECO's extraction)
+     - 
+     - 74 open clock nets, 9,846 minimum-area faults
+     - 
+   * - lane-swap-2
+     - 646007b (release 1.1), ECO 4666f1e, sign-off bee78e9
+     - release 1.1 and the ECO from a clean checkout; whole sign-off of both, project checks
+     - +0.166 (ECO; release 1.1 +0.179)
+     - 0.00
+     - +0.087 fast (func), +0.027 fast (shift)
+     - 0
+     - clean
+     - 797,714

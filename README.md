@@ -5,17 +5,70 @@ one complex sample per cycle at 122.88 MHz, looks up each path's gain and phase 
 by the sample's envelope, and drives the main and peaking DACs. In the background it captures the
 observation receiver's feedback, finds the loop delay by correlation over 16 lags and four fractional
 phases, and updates both tables by LMS. The block is `pipit_dpd`, in IHP SG13G2, with nine 512x32 two-port
-SRAMs, and the chip places it twice, once per transmit chain.
+SRAMs, and the chip places it twice, once per transmit chain. Release 1.2 adds register `DAC_LANES`, which
+exchanges the I and Q words of either drive at the DAC ports, so that each instance matches the lane order
+of its DACs.
 
-![routed block](runs/routed.png)
+![routed block](runs/lane_swap.png)
 
-The picture is the final database of run `release-2`: macros, standard cells and the routed clock nets.
+The picture is the final database of release 1.2 (run `lane-swap-2`): macros, standard cells, the routed
+clock nets, and the cells that the lane-exchange ECO added (green, in the configuration's rows on the left
+and at the DAC output registers on the east edge).
 
-## Targets and results
+## Release 1.2
+
+Release 1.2 is the lane-exchange ECO on release 1.1's routed database (register `DAC_LANES`, 0x009:
+interface specification, Lane exchange). Release 1.1's RTL, constraints and flow are unchanged, and
+`make` still builds its database; the RTL, model and bench changes are patches in `eco/lane_swap/`, and
+the ECO is a script on the routed database (`flow/eco_functional.tcl`, Implementation flow, Release 1.2).
+Figures are from run `lane-swap-2`: `make signoff`'s steps from a clean checkout and an empty build folder,
+8 threads, release 1.1 built and signed off again at 646007b, the ECO built at 4666f1e and signed off at
+bee78e9 once its Liberty views were committed (runs/lane-swap-2.rst). Slow is 1.08 V and 125 C, typical
+1.2 V and 25 C, fast 1.32 V and -40 C.
+
+| target | specification | measured | result |
+|---|---|---|---|
+| function | `DAC_LANES` as the interface specification gives it; both bits at 0 behave as release 1.1 | bench 16 of 16 on the patched copy, lane exchange in traffic, at and around the first exchanged cycle, in a receive slot, through a reset | met |
+| throughput, latency | 1000 samples per 1000 cycles; 29 cycles, unchanged | 1000; 29 | met |
+| size | bar 49,500 | 47,818 synthesized (patched RTL) | met |
+| mutants, all / control | 85% / 70% | 80% / 85% (24 of 30, 17 of 20) | all-module draw open |
+| coverage, lines / branches | 90% | 100% / 99.7% | met |
+| setup, sign-off | no negative slack | +0.166 ns at slow (`dac_main_i[11]`) | met |
+| hold, sign-off | no negative slack | +0.087 ns at fast in func, +0.027 ns at fast in shift (`dac_valid`) | met |
+| slew, capacitance, fanout; clock slew | kit limits; 150 ps at typical | no pin over; 31.9 ps | met |
+| insertion delay | at most 2.7 ns each clock | clk_smp 2.363 slow, 1.065 fast; clk_obs 0.695, 0.308 | met |
+| skew across clk_smp / under each gate / clk_obs | 0.7 / 0.5 / 0.5 ns | 0.549 / G_CAL 0.228, G_LOOKUP 0.220, G_MAIN 0.368, G_PEAK 0.348 / 0.013 at slow | met |
+| gate arrivals, gated share | within 150 ps of the plan; 85% | +0.029 to +0.116 ns slow; 93.6% (4,482 of 4,791) | met |
+| static IR drop, power | at most 3% per rail; reported | VDD 0.11%, VSS 0.10%; 107.25 mW at typical (estimate) | met |
+| DRC, LVS, antenna, routing | clean | clean | met |
+| frozen: ports, pins, pin order, outline, placement, clock tree | unchanged but for the listed exceptions | 0 changes each | met |
+| cells added / removed (goals from the patch) | at most 370 / 127 | 347 / 43 | met |
+| nets rerouted (goal from the patch) | at most 600 | 11,003 | open |
+
+The clock, scan and reset figures come from `make lane-swap-checks` on the ECO database and the sign-off
+run's extraction: `make clocks` (table above), `make scan` (every chain returned its pattern after exactly
+its length; chain 2 holds the two new flops, 686), `make fourstate` and `make gates` on the patched copy,
+all PASS. The whole `signoff run` of `pipit_dpd_lane_swap` ends in **SIGNOFF OPEN**: 29 checks pass, and
+two items are open under their rows in `signoff/pending`: the mutant draw, as in release 1.1 (the patched
+bench catches both mutants that the draw takes in the changed RTL), and the goal `nets_rerouted`. The ECO
+routes every net again, because the detailed router breaks the double-width clock routes that it is
+asked to keep (74 clock nets open when only the 495 changed nets were routed), so 11,003 nets have new
+wires against the goal of 600. Release 1.2 is therefore not signed off. Its layout is clean and meets
+every timing, clock, power and frozen target; the route that holds the other wires is the next attempt
+(doc/flow.rst, Release 1.2).
+
+Release 1.2 against release 1.1: register `DAC_LANES`; 2 flops, 328 gates and 3 fanout buffers added,
+43 gates of the old read-back removed, no start cell moved; hand-off Liberty views of the ECO database
+in views/ (release 1.1's in views/release-1.1); the LEF is unchanged and the SDC views differ only in
+their reference register (doc/integration.rst, Hand-off views); scan chain 2 is 686 flops long.
+
+## Release 1.1
 
 Figures are from run `release-2`, one `make signoff` from a clean checkout of commit 9196823 (sign-off run
 again at cdc90b2 on the same database, once its Liberty views were committed), unless another run is
-named. Slow is 1.08 V and 125 C, typical 1.2 V and 25 C, fast 1.32 V and -40 C.
+named. Run `lane-swap-2` built the database again from a clean checkout of 646007b: its Liberty views
+were byte for byte the committed ones of release 1.1, and its sign-off and the project's four checks gave
+the same figures.
 
 | target | specification | measured | result |
 |---|---|---|---|
@@ -52,11 +105,12 @@ It catches one more mutant, 24 of 30 (run function-2: the function checks in a f
 sign-off run of release-2's database at that commit); the draw stays open. runs/function-2.rst has the
 record.
 
-## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`. Its layout and views were built by `make signoff` from a clean
-checkout of 9196823, and its sign-off ran at cdc90b2 (run release-2); the commits after cdc90b2 up to the tag
-change only records and documents. Against release 1.0 it brings:
+Release 1.1 is commit 4cfc70b (tagged `v1.1` where it was made; the landed history carries no tags). Its
+layout and views were built by `make signoff` from a clean checkout of 9196823, and its sign-off ran at
+cdc90b2 (run release-2); the commits after cdc90b2 up to 4cfc70b change only records and documents. Its
+Liberty views are kept in views/release-1.1, and `signoff/pipit_dpd.toml` still signs off its database.
+Against release 1.0 it brings:
 
 - a clock tree cut by placement band: each gate's registers are cut first by the floorplan's bands
   between macro rows and channels and then by halves, so that no part's box holds a macro; each part has
@@ -76,8 +130,8 @@ Mutants).
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0` (911be34), whose sign-off record is run release-1, and it stays
-buildable from its tag. It ended in SIGNOFF OPEN on hold at fast (-0.005 ns on one scan-data pin), clock
+Release 1.0 is commit 911be34 (tagged `v1.0` where it was made), whose sign-off record is run release-1,
+and it stays buildable from that commit. It ended in SIGNOFF OPEN on hold at fast (-0.005 ns on one scan-data pin), clock
 slew at typical (12 of 4,848 pins at up to 168.6 ps), skew at slow (0.764 ns across `clk_smp`, 0.575 ns
 under G_CAL and 0.516 ns under G_PEAK) and the mutant draw (23 of 30); runs/release-1.rst has the record.
 
@@ -102,7 +156,8 @@ utilization and the 1.6:1 core give, 2,480.64 x 1,561.14 um, is a goal in the lo
 | flow/ | OpenROAD-flow-scripts configuration, hook scripts, clock trunk and balance, the ECO and the view targets |
 | scripts/ | the project's own checks: placed design, four-state reset, gates, scan shift, clock tree, LEF outline; IR feed points |
 | signoff/ | sign-off configuration, the locked limits, the feed points and the pending list |
-| views/ | the committed Liberty views |
+| eco/lane_swap/ | release 1.2's patches to the RTL, the model and the bench, and broken copies that the new checks fail on |
+| views/ | the committed Liberty views: release 1.2's, and release 1.1's in views/release-1.1 |
 | doc/ | interface specification, plan, design review, verification, flow, trunk plan, integration notes |
 | runs/ | the run table, a record of each run that decided something, and the sign-off figures |
 
@@ -126,16 +181,19 @@ layout picture also needs `xvfb-run` (Debian package xvfb).
 | `make flow-eco` | the whole flow to GDS, with both ECO rounds (`results/.../eco2`, what sign-off reads) |
 | `make clocks` | the project's clock-tree check of the final database at both corners |
 | `make views` | the hand-off views into build/views, with the LEF outline check |
-| `make views-commit` | copy the Liberty views into views/ |
-| `make signoff` | from a clean checkout: `flow-eco`, `views`, `signoff run --record`, and the four-state, gate, scan and clock checks |
-| `make picture` | the layout picture in runs/ |
+| `make views-commit` | copy release 1.1's Liberty views into views/release-1.1 |
+| `make lane-swap-bench`, `make lane-swap-function` | the function checks on the patched copy of release 1.2 (build/lane_swap/src) |
+| `make flow-lane-swap` | release 1.2: synthesis of the patched RTL, the patch, the ECO on `eco2`'s database (`results/.../lane_swap`) |
+| `make lane-swap-views`, `make lane-swap-views-commit` | release 1.2's hand-off views into build/views/lane_swap, and its Liberty views into views/ |
+| `make lane-swap-signoff`, `make lane-swap-checks` | the whole `signoff run` of the ECO database, and the four-state, gate, scan and clock checks on it |
+| `make signoff` | from a clean checkout: `flow-eco`; release 1.1's views, `signoff run --record` and the four project checks beside `flow-lane-swap`; then release 1.2's views, sign-off and checks |
+| `make picture`, `make lane-swap-picture` | the layout picture of release 1.1 or 1.2 in runs/ |
 | `make flow-check` | the placed-design check |
 | `make early` | `signoff run --early` on the placed database |
 | `make cases` | regenerate tests/cases from the model |
 | `make ci` | what CI runs |
 
-The test command is `make ci`: `signoff run --only lock,design,bench,coverage,mutants`, the four-state and
-gate simulations, the flow through global placement with the placed-design check, the scan shift
-simulation, and `signoff run --early` on the placed database. `make signoff` takes about 3 h 50 min on 8
-threads (run release-2: 2 h 50 min to the views, 57 min for sign-off and the project's checks) and is not
+The test command is `make ci`: `signoff run --only lock,design,bench,coverage,mutants`, lock, design and
+bench on the patched copy of release 1.2, the four-state and gate simulations, the flow through global placement with the placed-design check, the scan shift
+simulation, and `signoff run --early` on the placed database. `make signoff` took about 2 h 25 min on 8 threads in run lane-swap-2 (release 1.1's flow 80 min; its sign-off and checks beside the ECO, 30 min; the ECO's views, sign-off and checks, 35 min) and is not
 part of CI.
