@@ -447,8 +447,7 @@ The ECO
 
 ``flow/eco_functional.tcl`` reads the patch and the routed database and:
 
-* records every net's pins, every cell and the fill, removes the fill and
-  starts an incremental global route
+* records every net's pins, every cell and the fill, and removes the fill
 * creates the new flops under their register names, as scan flops, and the
   gates as ``eco_lane_swap_N``, and connects them
 * reconnects the changed register inputs and removes the start gates that
@@ -459,15 +458,15 @@ The ECO
 * places each new cell at the centre of the cells it connects to and legalizes
   with every start cell locked, so no start cell moves
 * repairs slew, capacitance and fanout of the new nets with every start cell
-  and net held (``setDoNotTouch``), takes the wires off every signal and
-  clock net, routes them all again along their global routes, as the timing
-  ECO does, and extracts a written copy of the database in an OpenROAD
-  session of its own (``flow/eco_extract.tcl``)
+  and net held (``setDoNotTouch``), takes the wires off the nets whose pins
+  changed, routes only those in a scratch session that holds every other
+  wire (The route, below), and extracts a written copy of the database in an
+  OpenROAD session of its own (``flow/eco_extract.tcl``)
 * repairs setup (0.05 ns margin) and hold (0.03 ns) on the extracted
   parasitics, again with the start held, so only new paths change. Start
   paths keep their release 1.1 slack, which lies above these margins. The nets
-  that this round changed lose their wires and are routed again, and the
-  result is extracted.
+  that this round changed are routed in the same way, and the result is
+  extracted.
 * puts back every start fill cell that no new cell covers, fills the gaps
   that removed fill and removed gates leave beside the new cells, and stops
   if a clock net changed beyond the leaves that took the new flops
@@ -493,14 +492,44 @@ that the router had left with no violation read 1,932 faults in a 100 um box
 of OpenROAD's own checker after the extraction, and sign-off found about 9,800
 minimum-area faults, most on signal nets. The ECO therefore extracts a written
 copy in a session of its own; the SPEF is the same. The detailed router, for
-its part, does not hand back the double-width clock routes that it reads:
-with only the 495 changed nets' wires taken off, the route was clean by the
+its part, does not hand back the wires that it reads in its own session: with
+only the 495 changed nets' wires taken off, the route was clean by the
 router's count, but sign-off found 74 clock nets open at a buffer's input and
 147 minimum-area faults on clock routes whose pins had not changed (runs
-lane-swap-1 and lane-swap-2). So the ECO takes the wires off every net, which
-routes clean as the timing ECO's rounds do, and the goal of 600 nets
-rerouted stays open in ``signoff/pending``. The sign-off command's help
-(``signoff help closing``, ECOs) gives a way to hold the other wires: route
-the changed nets in a scratch session read from DEF, with every other net
-made a special net with its shapes as special wires, and splice their wiring
-back. That is the next attempt on the goal.
+lane-swap-1 and lane-swap-2), and with every net routed again 11,003 nets came
+out with new wires (release 1.2).
+
+The route
+~~~~~~~~~
+
+Release 1.2.1 routes as the sign-off command's help gives it for holding
+wires (``signoff help closing``, ECOs). Each round of the ECO:
+
+* takes the wires off the nets whose pins it changed, writes its database as
+  DEF and lists those nets
+* starts ``flow/eco_route.py`` in a scratch OpenROAD session, which reads the
+  DEF (the router stops on a database read from .odb in this use) and makes
+  every other signal and clock net a special net, each shape of its wire a
+  fixed special wire, read from the database at the index of the segment's
+  end point so that widths and extensions are as the router wrote them. A
+  wire with an operation that the copy does not know stops the ECO.
+* routes the listed nets there (global route, then 20 iterations of the
+  detailed router in an attempt that may release nets, 64 in the last), and
+  repairs antennas in the same session
+* where the router leaves faults against held wires, lists the held nets
+  among the faults' sources; the ECO's session takes their wires off too and
+  the round is routed again with them, at most four attempts. Against fixed
+  wires the router's faults stop falling after about 15 iterations (run
+  splice-1: 1,057 after the first, 218 after 14, 221 after 39), mostly
+  Metal2 shorts and spacing at the pins of new cells, which sit in former
+  fill sites under held Metal2 wires.
+* checks that no start cell moved and that only listed nets carry wires,
+  and writes the routed nets' wires and any antenna diodes as wire-encoder
+  calls (``eco_wire``, ``eco_cell``), which the ECO's session replays onto its
+  own database. No other wire of that database is touched, and the clock
+  routes of unchanged clock nets are those of release 1.1.
+
+After the ECO, ``flow/eco_wires.py`` compares every signal and clock net's
+wire in the ECO database with release 1.1's, opcode for opcode, and fails if
+a net that the ECO did not route has a changed wire. The ECO logs each step's
+wall time in ``step_times.txt`` of its reports.

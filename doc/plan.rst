@@ -293,8 +293,10 @@ wire to the pin) their insertion delay must stay at about 1.7 ns at the slow
 corner. Other branches are held within 0.7 ns of them. Each macro clock is
 planned about 0.4 ns ahead of the registers that drive its inputs and no later
 than its read flops, which helps both the read path and the macros' input
-hold times (up to 1.4 ns at slow, 0.64 ns at fast). The trunk plan gives each
-gate's position and planned arrival.
+hold times (up to 1.4 ns at slow, 0.64 ns at fast). The skew limits are
+therefore taken over register clock pins, and the macro pins are reported
+beside them (the trunk plan, Skew window). The trunk plan gives each gate's
+position and planned arrival.
 
 clk_obs is small, ungated and local to the south edge.
 

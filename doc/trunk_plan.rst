@@ -186,6 +186,16 @@ The drive parts are balanced 0.25 ns after their output flops. Global routing
 prints these figures (``clock window``), and ``make clocks`` on the
 global-route database judges the skew limits before detailed routing.
 
+The skew limits are taken over register clock pins. The macro clock pins are
+planned about 0.6 ns ahead of the registers on purpose (Macro clocks, below):
+the early clock covers the macros' input hold and shortens the 7.0 ns read
+at slow. ``make clocks`` therefore judges skew without them and prints the
+figures with them as report lines only. On release 1.1's final database
+(run lane-swap-2, sign-off extraction) they read, at slow, 0.833 ns across
+``clk_smp``, 0.833 ns under G_CAL and 0.757 ns under G_LOOKUP (0.388, 0.382
+and 0.361 ns at fast); the table of macro arrivals below is the record of
+each macro pin.
+
 Macro clocks
 ------------
 

@@ -1,4 +1,5 @@
 # FUNCTIONAL ECO ON THE ROUTED DATABASE
+set eco_start [clock milliseconds]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
 define_corners slow fast
@@ -49,7 +50,6 @@ foreach net [$block getNets] {
   }
 }
 remove_fillers
-global_route -start_incremental
 
 # REFERENCES
 # The database keeps the netlist's bus brackets escaped in cell names
@@ -497,46 +497,171 @@ foreach inst [$block getInsts] {
 place_new
 
 # ROUTES
-# The first round takes the wires off every signal and clock net and routes them all again along their
-# global routes, as the timing ECO does; a later round takes the wires off only the nets whose pins it
-# changed. The detailed router does not keep the wires that it is given: with only the 495 changed
-# nets' wires taken off, and the extraction in a session of its own, sign-off found 74 clock nets open
-# at a buffer's input and 147 minimum-area faults on double-width clock routes that the ECO had not
-# touched (run lane-swap-2), as in run lane-swap-1. With every net routed again, the route is clean
-# once the extraction no longer rewrites it (flow/eco_extract.tcl).
+# Each round routes only the nets whose pins it changed, and every other wire stays as it is. The
+# detailed router does not keep the wires that it is given in its own session: with every net routed
+# again it rewrote 11,003 nets, and with only the changed nets' wires taken off it left 74 clock nets
+# open and 147 minimum-area faults on untouched double-width clock routes (run lane-swap-2). So the
+# round's database is written as DEF and routed in a scratch session (flow/eco_route.py) in which every
+# other net is a special net whose shapes are fixed special wires; the routed nets' wires and any
+# antenna diodes come back as wire-encoder calls, replayed here. Each step's wall time is logged.
 set rerouted {}
-proc route_changed {pins_round every} {
+set step_times {}
+proc step_time {name start} {
+  set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+  lappend ::step_times [list $name $seconds]
+  puts [format "eco: step %s took %.1f s" $name $seconds]
+}
+
+proc eco_cell {name master x y orient pins} {
   set block [ord::get_db_block]
-  set count 0
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  foreach {pin net_name} $pins {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      utl::error FLW 58 "eco: no net $net_name for the routed cell $name"
+    }
+    [$inst findITerm $pin] connect $net
+  }
+  lappend ::eco_route_cells $name
+}
+
+proc eco_wire {net_name ops} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+    utl::error FLW 59 "eco: routed net $net_name is missing or still has a wire"
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  set count [llength $ops]
+  for {set i 0} {$i < $count} {incr i} {
+    set op [lindex $ops $i]
+    switch [lindex $op 0] {
+      path {
+        set layer [$tech findLayer [lindex $op 1]]
+        set next [lindex $ops [expr {$i + 1}]]
+        if {[lindex $next 0] eq "rule"} {
+          set rule [[$block findNonDefaultRule [lindex $next 1]] getLayerRule $layer]
+          $encoder newPath $layer [lindex $op 2] $rule
+          incr i
+        } else {
+          $encoder newPath $layer [lindex $op 2]
+        }
+      }
+      point {
+        $encoder addPoint {*}[lrange $op 1 end]
+      }
+      via {
+        $encoder addTechVia [$tech findVia [lindex $op 1]]
+      }
+      rect {
+        $encoder addRect {*}[lrange $op 1 end]
+      }
+      default {
+        utl::error FLW 60 "eco: unknown wire operation $op on $net_name"
+      }
+    }
+  }
+  $encoder end
+}
+
+proc route_changed {pins_round tag} {
+  set block [ord::get_db_block]
+  set start [clock milliseconds]
+  set changed {}
   foreach net [$block getNets] {
     set name [$net getName]
     if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set changed [expr {![dict exists $pins_round $name] || [dict get $pins_round $name] ne [net_pins $net]}]
-    if {!$changed && !($every && [$net getWire] ne "NULL")} {
+    if {[dict exists $pins_round $name] && [dict get $pins_round $name] eq [net_pins $net]} {
       continue
     }
-    if {$changed && $name ni $::rerouted} {
-      lappend ::rerouted $name
+    lappend changed $name
+    if {![dict exists $::rerouted $name]} {
+      dict set ::rerouted $name 1
     }
-    incr count
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: $count nets to route"
-  global_route -end_incremental
-  if {$count == 0} {
+  puts "eco: [llength $changed] nets to route"
+  if {[llength $changed] == 0} {
     return 0
   }
-  set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt]
-  detailed_route {*}$route_args
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$route_args
+  set prefix $::env(ECO_REPORTS)/$tag
+  # Where the router leaves faults against held wires, those held nets are released: their wires are
+  # taken off too and the round is routed again with them, at most four attempts in all. A round that
+  # still has faults stops the ECO. Against fixed wires the router's faults stop falling after about 15
+  # of its iterations (run splice-1: 1,057 after the first, 218 after 14, 221 after 39), so an attempt
+  # that may release nets stops at 20 and the last one runs the usual 64.
+  set released {}
+  for {set attempt 1} {1} {incr attempt} {
+    file delete -force ${prefix}_wires.tcl ${prefix}_wires.tcl.release
+    set handle [open $prefix.nets w]
+    puts $handle [join [concat $changed $released] "\n"]
+    close $handle
+    set start [clock milliseconds]
+    write_def $prefix.def
+    step_time "$tag attempt $attempt DEF written" $start
+    set start [clock milliseconds]
+    set failed [catch {exec env ECO_ROUTE_DEF=$prefix.def ECO_ROUTE_NETS=$prefix.nets ECO_ROUTE_OUT=${prefix}_wires.tcl \
+      ECO_ROUTE_REPORT=${prefix}_$attempt ECO_ROUTE_END_ITER=[expr {$attempt < 4 ? 20 : 64}] ECO_ROUTE_THREADS=$::env(ECO_THREADS) ECO_ROUTE_LEFS=$::env(ECO_LEFS) \
+      FLOW_HOME=$::env(FLOW_HOME) FLOW_SCRIPTS=$::env(FLOW_SCRIPTS) \
+      openroad -python -no_init -no_splash -exit -threads $::env(ECO_THREADS) \
+      $::env(FLOW_SCRIPTS)/eco_route.py > ${prefix}_${attempt}_route.log 2>@1} message]
+    step_time "$tag attempt $attempt scratch route" $start
+    if {[file exists ${prefix}_wires.tcl.release]} {
+      set handle [open ${prefix}_wires.tcl.release]
+      set more [lsearch -all -inline -not [split [read $handle] "\n"] {}]
+      close $handle
+      if {$attempt == 4} {
+        utl::error FLW 63 "eco: $tag attempt $attempt left router faults ([llength $more] held nets among their sources), see ${prefix}_${attempt}_route.log"
+      }
+      if {[llength $more] == 0} {
+        # Faults among the routed nets alone: the last attempt, with the full iteration count
+        puts "eco: $tag attempt $attempt: router faults among the routed nets only, routed again in full"
+        set attempt 3
+        continue
+      }
+      foreach name $more {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        lappend released $name
+        dict set ::rerouted $name 1
+      }
+      puts "eco: $tag attempt $attempt: router faults against [llength $more] held nets, released"
+      continue
+    }
+    if {$failed || ![file exists ${prefix}_wires.tcl]} {
+      utl::error FLW 61 "eco: the scratch route of $tag failed ($message), see ${prefix}_${attempt}_route.log"
+    }
+    break
   }
-  return $count
+  set changed [concat $changed $released]
+  set start [clock milliseconds]
+  set ::eco_route_cells {}
+  source ${prefix}_wires.tcl
+  foreach name $changed {
+    set net [$block findNet $name]
+    if {[llength [net_pins $net]] > 1 && [$net getWire] eq "NULL"} {
+      utl::error FLW 62 "eco: $name has no wire after the scratch route"
+    }
+  }
+  foreach name $::eco_route_cells {
+    dict set ::fixed $name [[[$block findInst $name] getMaster] getName]
+  }
+  global_connect
+  puts "eco: $tag: [llength $changed] nets routed, [llength $::eco_route_cells] antenna diodes, $::eco_route_antennas antenna faults left"
+  file delete $prefix.def
+  step_time "$tag wires replayed" $start
+  return [llength $changed]
 }
 
 # The kit's rules hold one process corner; sign-off scales capacitance by 1.12 at slow and 0.88 at
@@ -544,6 +669,7 @@ proc route_changed {pins_round every} {
 # database, since extract_parasitics rewrites the wires of the database that it reads
 # (flow/eco_extract.tcl).
 proc extracted_timing {name} {
+  set start [clock milliseconds]
   set spef $::env(ECO_REPORTS)/$name
   write_db $spef.odb
   exec env EXTRACT_DB=$spef.odb EXTRACT_SPEF=$spef.spef FLOW_HOME=$::env(FLOW_HOME) \
@@ -557,16 +683,20 @@ proc extracted_timing {name} {
   report_worst_slack -max
   report_worst_slack -min
   report_check_types -max_slew -max_capacitance -violators
+  step_time "$name extraction and timing" $start
 }
 
 # ROUND 1: DRIVE
 # Slew, capacitance and fanout of the new nets, judged on placement estimates, then the first routes
+step_time "patch and placement" $::eco_start
+set start [clock milliseconds]
 hold_start 1
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 hold_start 0
 place_new
-route_changed $pins_before 1
+step_time "round1 drive repair" $start
+route_changed $pins_before round1
 extracted_timing eco_round1
 
 # ROUND 2: TIMING
@@ -576,16 +706,18 @@ set pins_round2 {}
 foreach net [$block getNets] {
   dict set pins_round2 [$net getName] [net_pins $net]
 }
-global_route -start_incremental
+set start [clock milliseconds]
 hold_start 1
 repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 hold_start 0
 place_new
-if {[route_changed $pins_round2 0] > 0} {
+step_time "round2 timing repair" $start
+if {[route_changed $pins_round2 round2] > 0} {
   extracted_timing eco_round2
 }
 write_db $::env(ECO_REPORTS)/eco_routed.odb
+set start [clock milliseconds]
 
 # FILL
 # The start fill goes back wherever no new cell took its place. The gaps that the removed fill and the
@@ -717,8 +849,15 @@ if {[llength $clock_changes] > 0} {
 }
 puts "eco: [llength $clock_diodes] antenna diodes on clock nets: $clock_diodes"
 
-puts "eco: [llength $rerouted] nets with changed pins"
+puts "eco: [dict size $rerouted] nets routed: those whose pins changed and the held nets released"
 set rerouted_file [open $::env(ECO_REPORTS)/rerouted.txt w]
-puts $rerouted_file [join $rerouted "\n"]
+puts $rerouted_file [join [dict keys $rerouted] "\n"]
 close $rerouted_file
+step_time "fill and clock-tree check" $start
 write_db $::env(ECO_OUT)
+step_time "whole ECO" $::eco_start
+set times_file [open $::env(ECO_REPORTS)/step_times.txt w]
+foreach step $step_times {
+  puts $times_file [format "%-40s %8.1f s" {*}$step]
+}
+close $times_file

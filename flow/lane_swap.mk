@@ -56,7 +56,8 @@ $(LANE_SWAP_PATCH): $(LANE_SWAP)/patch/old.json $(LANE_SWAP)/patch/new.json $(PR
 	mv $@.partial $@
 
 # ECO
-LANE_SWAP_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,eco_functional.tcl eco_extract.tcl fastroute.tcl global_route_pre.tcl spef_scale.awk) \
+LANE_SWAP_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,eco_functional.tcl eco_route.py eco_extract.tcl eco_wires.py fastroute.tcl \
+	global_route_pre.tcl spef_scale.awk) \
 	$(PROJECT_DIR)/constraints/func.sdc
 
 $(LANE_SWAP_RESULTS)/6_final.odb: $(VARIANTS)/eco2/6_final.odb $(LANE_SWAP_PATCH) $(LANE_SWAP_SCRIPTS)
@@ -64,8 +65,13 @@ $(LANE_SWAP_RESULTS)/6_final.odb: $(VARIANTS)/eco2/6_final.odb $(LANE_SWAP_PATCH
 	ECO_IN=$(VARIANTS)/eco2/6_final.odb ECO_OUT=$(LANE_SWAP_RESULTS)/6_1_fill.odb ECO_REPORTS=$(LANE_SWAP_REPORTS) \
 		ECO_PATCH=$(LANE_SWAP_PATCH) FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(PROJECT_DIR)/flow \
 		PIPIT_SDC=$(PROJECT_DIR)/constraints/func.sdc FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
+		ECO_LEFS=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef ECO_THREADS=$(NUM_CORES) \
 		openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(PROJECT_DIR)/flow/eco_functional.tcl \
 		> $(LANE_SWAP_LOGS)/6_0_eco.log 2>&1 || { tail -20 $(LANE_SWAP_LOGS)/6_0_eco.log; exit 1; }
+	WIRES_START=$(VARIANTS)/eco2/6_final.odb WIRES_ECO=$(LANE_SWAP_RESULTS)/6_1_fill.odb \
+		WIRES_ROUTED=$(LANE_SWAP_REPORTS)/rerouted.txt WIRES_REPORT=$(LANE_SWAP_REPORTS)/wires.txt \
+		openroad -python -no_init -no_splash -exit $(PROJECT_DIR)/flow/eco_wires.py \
+		> $(LANE_SWAP_LOGS)/6_0_wires.log 2>&1 || { tail -5 $(LANE_SWAP_LOGS)/6_0_wires.log; exit 1; }
 	cp $(VARIANTS)/eco2/6_1_fill.sdc $(LANE_SWAP_RESULTS)/6_1_fill.sdc
 	$(ORFS) -j1 FLOW_VARIANT=lane_swap do-6_report
 	$(ORFS) -j1 FLOW_VARIANT=lane_swap do-gds
