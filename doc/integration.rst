@@ -489,7 +489,7 @@ outside the chains.
      - ``clk_smp``
      - 888.96
      - 892.80
-     - 684; 686 in release 1.2
+     - 684; 686 in releases 1.2 and 1.2.1
    * - 3
      - ``clk_smp``
      - 1,240.32
@@ -526,7 +526,7 @@ chain's pattern after exactly its length. Release 1.2's ECO enters its two
 so chain 2 holds 686 flops and the block 4,850 scan flops; ``make
 lane-swap-checks`` shifted every chain of the ECO database (run lane-swap-2).
 The tester's shift length is that of the longest chain: 685 cycles for
-release 1.1 and 686 for release 1.2.
+release 1.1 and 686 for releases 1.2 and 1.2.1 (run release-1.2.1 shifted every chain of its ECO database again).
 
 .. list-table::
    :header-rows: 1
@@ -707,23 +707,28 @@ an idle block or a long receive slot, in which the regional gates stop.
 Hand-off views
 --------------
 
-The hand-off views are those of release 1.2, the lane-exchange ECO database
+The hand-off views are those of release 1.2.1, the lane-exchange ECO database
 (``results/.../lane_swap/6_final.odb``). ``make lane-swap-views`` writes them
 into ``build/views/lane_swap``, and ``make views`` writes release 1.1's from
 ``eco2/6_final.odb`` into ``build/views``, one target for each view
 (``view-gds``, ``view-lef``, ``view-lib``, ``view-netlist``, ``view-spef``,
 ``view-sdc``). ``VIEWS_DIR`` moves the output folder. The Liberty views are
-committed, release 1.2's in ``views/`` and release 1.1's in
+committed, release 1.2.1's in ``views/`` and release 1.1's in
 ``views/release-1.1``, and each sign-off configuration compares them with a
-fresh build. The ECO changes no pin and no port's logic. In run lane-swap-2
-the LEF of the ECO database was byte for byte release 1.1's, and both SDC
-views differed from release 1.1's only in the reference register of the
-clock-relative port delays (``u_vector/x[157]`` in place of
-``u_vector/y[159]``), because the mean register clock arrival that picks it
-moved from 2.020 to 2.023 ns at slow; every delay value is the same. The
-Liberty views differ from release 1.1's, since the detailed router routed
-every net of the block again, so the chip must time with release 1.2's
-views.
+fresh build. The ECO changes no pin and no port's logic.
+
+For the integrator, release 1.2.1 changes the views and not the function:
+the registers, ``DAC_LANES`` and the scan chains are those of release 1.2.
+Its ECO routes only the nets that it changes and holds every other wire of
+release 1.1, clock routes included (Implementation flow, Release 1.2), so the
+Liberty views differ from release 1.2's, which came from a database whose
+every net had been routed again; the chip must time with release 1.2.1's
+views. In run lane-swap-3 the LEF of the ECO database was byte for byte
+release 1.1's, and both SDC views differed from release 1.1's only in the
+reference register of the clock-relative port delays (``u_vector/y[158]`` in
+place of ``u_vector/y[159]``), because the two new flops move the mean register
+clock arrival that picks it from 2.020 to 2.021 ns at slow; every delay value
+is the same.
 
 .. list-table::
    :header-rows: 1
