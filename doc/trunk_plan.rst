@@ -545,3 +545,21 @@ G_CAL 0.228, G_LOOKUP 0.220, G_MAIN 0.368, G_PEAK 0.348 and ``clk_obs``
 insertion 1.065 ns and skew 0.247 ns. Every figure is within 7 ps of
 release 1.1's. The macro clock arrivals of Macro clocks above were not
 measured again on the ECO database.
+
+Release 1.2.1
+-------------
+
+The ECO of release 1.2.1 routes only the nets whose pins it changes and holds
+every other wire of release 1.1 (Implementation flow, Release 1.2, The
+route). The only clock nets that it routes are the two control leaves that
+take the new flops; every other clock net keeps release 1.1's wire opcode for
+opcode (``flow/eco_wires.py``, run lane-swap-3). ``make lane-swap-checks`` on
+that ECO database, with the sign-off run's extraction, gives release 1.1's
+figures to within 1 ps: at slow, insertion delay 2.363 ns for ``clk_smp`` and
+0.695 ns for ``clk_obs``, skew 0.550 ns across ``clk_smp``, G_CAL 0.235,
+G_LOOKUP 0.222, G_MAIN 0.367, G_PEAK 0.348 and ``clk_obs`` 0.012 ns, gate
+arrivals +0.029 to +0.116 ns of the plan; at fast, insertion 1.066 ns and
+skew 0.247 ns. ``flow/report_macro_clocks.tcl`` measured every macro clock
+pin on the same database and extraction, one session a corner: each is within
+1 ps of the table in Macro clocks above, so that table holds for the ECO
+database.

@@ -163,6 +163,24 @@ sign-off in run lane-swap-2):
      - +0.027
      - +0.027 (``dac_valid``)
 
+Run lane-swap-3: project checks
+-------------------------------
+
+``make lane-swap-checks`` on the ECO database with the sign-off run's extraction:
+
+.. code-block:: text
+
+   FOURSTATE PASS, GATES PASS (RTL and netlist), SCANSHIFT PASS (chain 2: 686 flops), CLOCKCHECK PASS
+   slow: insertion clk_smp 2.363, clk_obs 0.695; skew clk_smp 0.550, G_CAL 0.235, G_LOOKUP 0.222,
+         G_MAIN 0.367, G_PEAK 0.348, clk_obs 0.012; gate arrivals +0.029 to +0.116; gated share 93.6%
+   fast: insertion clk_smp 1.066, clk_obs 0.308; skew clk_smp 0.247, G_CAL 0.132, G_LOOKUP 0.146,
+         G_MAIN 0.194, G_PEAK 0.185, clk_obs 0.011; gate arrivals +0.005 to +0.063
+   with the macro clock pins (report only), slow: clk_smp 0.833, G_CAL 0.833, G_LOOKUP 0.757
+
+Release 1.1's figures (run lane-swap-2) are 0.550, 0.234, 0.222, 0.367, 0.348 and 0.012 at slow: the
+held clock routes give the tree of release 1.1 to within 1 ps, where release 1.2's full reroute had
+moved it by up to 7 ps.
+
 Run lane-swap-3: macro clocks
 -----------------------------
 

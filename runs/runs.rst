@@ -142,3 +142,12 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 0
      - clean
      - 797,714
+   * - lane-swap-3
+     - ECO 38c3590, views 0a170c6
+     - the ECO with the scratch route on release 1.1's database; its whole sign-off, project checks
+     - +0.164 (ECO; release 1.1 +0.179)
+     - 0.00
+     - +0.081 fast (func), +0.027 fast (shift)
+     - 0
+     - clean
+     - 797,719
