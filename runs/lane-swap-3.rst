@@ -197,3 +197,35 @@ extractions, one session a corner (latest rising arrival, ns, slow / fast):
 
 Every macro clock pin is within 1 ps of the trunk plan's table (run release-2, release 1.1), so that
 table holds for the ECO database.
+
+Run release-1.2.1: one make signoff from a clean checkout
+--------------------------------------------------------
+
+A fresh clone of f408aa7 with an empty build folder and the locked limits beside it, ``make signoff``
+at 8 threads: 161 min 46 s, exit 0, working tree clean afterwards but for the sign-off's record
+(runs/signoff.csv, committed).
+
+.. code-block:: text
+
+   SIGNOFF OPEN pipit_dpd (not signed off): 29 passed; open: mutants; not applicable: frozen, levels,
+   faults, record
+   FOURSTATE PASS, GATES PASS, SCANSHIFT PASS, CLOCKCHECK PASS            (release 1.1)
+   ECO: 599 nets routed in three attempts (92 and 12 held nets released), whole ECO 1,976.7 s;
+   eco wires: 53,560 nets as at the start, 595 with a new wire, 0 changed that the ECO did not route
+   SIGNOFF OPEN pipit_dpd_lane_swap (not signed off): 29 passed; open: mutants, goals; not
+   applicable: levels, faults, record
+   PASS rebuilt 3 of 3 (the committed views of 0a170c6), drc 3 of 3 (1,730 s), lvs, routing, antenna,
+   frozen 7 of 7, slack 39 of 39; OPEN goals 7 of 8: nets_rerouted 638 (at most 600)
+   FOURSTATE PASS, GATES PASS, SCANSHIFT PASS (chain 2: 686), CLOCKCHECK PASS   (ECO)
+
+Every sign-off figure of the ECO database equals lane-swap-3's (only the RTL simulation's time
+differs), and ``make clocks`` gave the same table. Step times of this run's ECO: attempt 1 515.8 s,
+attempt 2 1,085.1 s, attempt 3 283.1 s, extraction 40.3 s, the rest under 25 s each.
+
+What failed or went unchecked:
+
+* nets_rerouted: 638 against 600, open (signoff/pending, four attempts).
+* The four antenna diodes sit beside start gates, not beside new cells.
+* The ECO takes 33 minutes; the release attempts are most of it.
+* The scratch route's guard against a moved start cell was not seen to fail on a bad input; its guard
+  on an unknown net and ``flow/eco_wires.py`` were.

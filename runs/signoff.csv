@@ -16,16 +16,16 @@ pipit_dpd,timed_endpoints,30232
 pipit_dpd,wire_length_um,2.3752e+06
 pipit_dpd_lane_swap,bench_latency_cycles,29
 pipit_dpd_lane_swap,bench_samples_per_kcycle,1000
-pipit_dpd_lane_swap,cell_area_um2,797714
+pipit_dpd_lane_swap,cell_area_um2,797719
 pipit_dpd_lane_swap,core_area_um2,3.78535e+06
 pipit_dpd_lane_swap,die_area_um2,3.87263e+06
 pipit_dpd_lane_swap,excepted_endpoints,9740
 pipit_dpd_lane_swap,exceptions,12
-pipit_dpd_lane_swap,hold_slack_ns,0.026766
+pipit_dpd_lane_swap,hold_slack_ns,0.027222
 pipit_dpd_lane_swap,max_delays_ns,28.138
 pipit_dpd_lane_swap,period_ns,8.138
-pipit_dpd_lane_swap,power_mw,107.252
-pipit_dpd_lane_swap,setup_slack_ns,0.166164
+pipit_dpd_lane_swap,power_mw,107.242
+pipit_dpd_lane_swap,setup_slack_ns,0.164168
 pipit_dpd_lane_swap,synth_cells,47818
 pipit_dpd_lane_swap,timed_endpoints,30244
-pipit_dpd_lane_swap,wire_length_um,2.40766e+06
+pipit_dpd_lane_swap,wire_length_um,2.40838e+06

@@ -7,60 +7,76 @@ observation receiver's feedback, finds the loop delay by correlation over 16 lag
 phases, and updates both tables by LMS. The block is `pipit_dpd`, in IHP SG13G2, with nine 512x32 two-port
 SRAMs, and the chip places it twice, once per transmit chain. Release 1.2 adds register `DAC_LANES`, which
 exchanges the I and Q words of either drive at the DAC ports, so that each instance matches the lane order
-of its DACs.
+of its DACs. Release 1.2.1 is the same change with a route that holds every wire of release 1.1 that the
+change does not touch.
 
 ![routed block](runs/lane_swap.png)
 
-The picture is the final database of release 1.2 (run `lane-swap-2`): macros, standard cells, the routed
+The picture is the final database of release 1.2.1 (run `lane-swap-3`): macros, standard cells, the routed
 clock nets, and the cells that the lane-exchange ECO added (green, in the configuration's rows on the left
 and at the DAC output registers on the east edge).
 
-## Release 1.2
+## Release 1.2.1
 
-Release 1.2 is the lane-exchange ECO on release 1.1's routed database (register `DAC_LANES`, 0x009:
-interface specification, Lane exchange). Release 1.1's RTL, constraints and flow are unchanged, and
-`make` still builds its database; the RTL, model and bench changes are patches in `eco/lane_swap/`, and
-the ECO is a script on the routed database (`flow/eco_functional.tcl`, Implementation flow, Release 1.2).
-Figures are from run `lane-swap-2`: `make signoff`'s steps from a clean checkout and an empty build folder,
-8 threads, release 1.1 built and signed off again at 646007b, the ECO built at 4666f1e and signed off at
-bee78e9 once its Liberty views were committed (runs/lane-swap-2.rst). Slow is 1.08 V and 125 C, typical
-1.2 V and 25 C, fast 1.32 V and -40 C.
+Release 1.2.1 is release 1.2's lane-exchange ECO with a route that holds every wire that the patch does not
+change (doc/flow.rst, Release 1.2, The route): each round of the ECO is written as DEF and routed in a
+scratch OpenROAD session in which every other net is a special net with fixed special wires, and the routed
+wires are replayed onto the ECO's database. The patch, its cells and their places, the function and release
+1.1's database are those of release 1.2. Figures are from run `lane-swap-3` at 38c3590 (ECO, views committed
+at 0a170c6, sign-off and project checks in the working build folder), and run `release-1.2.1`, one `make
+signoff` from a clean checkout of f408aa7 with an empty build folder and 8 threads, in 161 minutes with exit 0, which gave every figure of lane-swap-3 again and Liberty views byte for byte the committed ones
+(runs/lane-swap-3.rst). Slow is 1.08 V and 125 C, typical 1.2 V and 25 C, fast 1.32 V and -40 C.
 
 | target | specification | measured | result |
 |---|---|---|---|
-| function | `DAC_LANES` as the interface specification gives it; both bits at 0 behave as release 1.1 | bench 16 of 16 on the patched copy, lane exchange in traffic, at and around the first exchanged cycle, in a receive slot, through a reset | met |
+| function | `DAC_LANES` as the interface specification gives it; both bits at 0 behave as release 1.1 | bench 16 of 16 on the patched copy | met |
 | throughput, latency | 1000 samples per 1000 cycles; 29 cycles, unchanged | 1000; 29 | met |
 | size | bar 49,500 | 47,818 synthesized (patched RTL) | met |
 | mutants, all / control | 85% / 70% | 80% / 85% (24 of 30, 17 of 20) | all-module draw open |
 | coverage, lines / branches | 90% | 100% / 99.7% | met |
-| setup, sign-off | no negative slack | +0.166 ns at slow (`dac_main_i[11]`) | met |
-| hold, sign-off | no negative slack | +0.087 ns at fast in func, +0.027 ns at fast in shift (`dac_valid`) | met |
-| slew, capacitance, fanout; clock slew | kit limits; 150 ps at typical | no pin over; 31.9 ps | met |
-| insertion delay | at most 2.7 ns each clock | clk_smp 2.363 slow, 1.065 fast; clk_obs 0.695, 0.308 | met |
-| skew across clk_smp / under each gate / clk_obs | 0.7 / 0.5 / 0.5 ns | 0.549 / G_CAL 0.228, G_LOOKUP 0.220, G_MAIN 0.368, G_PEAK 0.348 / 0.013 at slow | met |
+| setup, sign-off | no negative slack | +0.164 ns at slow (`dac_main_i[11]`; release 1.1 +0.179) | met |
+| hold, sign-off | no negative slack | +0.081 ns at fast in func, +0.027 ns at fast in shift (`dac_valid`) | met |
+| slew, capacitance, fanout; clock slew | kit limits; 150 ps at typical | no pin over; 31.8 ps | met |
+| insertion delay | at most 2.7 ns each clock | clk_smp 2.363 slow, 1.066 fast; clk_obs 0.695, 0.308 | met |
+| skew across clk_smp / under each gate / clk_obs, over register clock pins | 0.7 / 0.5 / 0.5 ns | 0.550 / G_CAL 0.235, G_LOOKUP 0.222, G_MAIN 0.367, G_PEAK 0.348 / 0.012 at slow; with the macro clock pins, planned 0.6 ns early: 0.833 across clk_smp, 0.833 under G_CAL, 0.757 under G_LOOKUP | met |
 | gate arrivals, gated share | within 150 ps of the plan; 85% | +0.029 to +0.116 ns slow; 93.6% (4,482 of 4,791) | met |
-| static IR drop, power | at most 3% per rail; reported | VDD 0.11%, VSS 0.10%; 107.25 mW at typical (estimate) | met |
+| static IR drop, power | at most 3% per rail; reported | VDD 0.11%, VSS 0.10%; 107.24 mW at typical (estimate) | met |
 | DRC, LVS, antenna, routing | clean | clean | met |
 | frozen: ports, pins, pin order, outline, placement, clock tree | unchanged but for the listed exceptions | 0 changes each | met |
 | cells added / removed (goals from the patch) | at most 370 / 127 | 347 / 43 | met |
-| nets rerouted (goal from the patch) | at most 600 | 11,003 | open |
+| nets rerouted (goal from the patch) | at most 600 | 638 (595 with new wires, 43 removed); release 1.2: 11,003 | open |
+
+The whole `signoff run` of `pipit_dpd_lane_swap` in run release-1.2.1 ends in **SIGNOFF OPEN**: 29 checks pass, and two items
+are open under their rows in `signoff/pending`: the mutant draw, as in release 1.1 (the patched bench
+catches both mutants that the draw takes in the changed RTL), and the goal `nets_rerouted`, 638 against
+600. Release 1.2.1 is therefore not signed off. The ECO routed 599 nets: the 495 whose pins the patch
+changed and 104 held nets that it released after the router left faults against them at the pins of new
+cells, which sit in former fill sites under held Metal2 wires. Every other net, 53,560 of them with every
+unchanged clock net, holds release 1.1's wire exactly (`flow/eco_wires.py`, run by `make flow-lane-swap`).
+The ECO keeps this route, which signs off clean with the fewest nets rerouted of the four attempts that
+the pending row lists.
 
 The clock, scan and reset figures come from `make lane-swap-checks` on the ECO database and the sign-off
-run's extraction: `make clocks` (table above), `make scan` (every chain returned its pattern after exactly
-its length; chain 2 holds the two new flops, 686), `make fourstate` and `make gates` on the patched copy,
-all PASS. The whole `signoff run` of `pipit_dpd_lane_swap` ends in **SIGNOFF OPEN**: 29 checks pass, and
-two items are open under their rows in `signoff/pending`: the mutant draw, as in release 1.1 (the patched
-bench catches both mutants that the draw takes in the changed RTL), and the goal `nets_rerouted`. The ECO
-routes every net again, because the detailed router breaks the double-width clock routes that it is
-asked to keep (74 clock nets open when only the 495 changed nets were routed), so 11,003 nets have new
-wires against the goal of 600. Release 1.2 is therefore not signed off. Its layout is clean and meets
-every timing, clock, power and frozen target; the route that holds the other wires is the next attempt
-(doc/flow.rst, Release 1.2).
+run's extraction, all PASS: `make clocks` (table above; every figure is release 1.1's, within 1 ps),
+`make scan` (chain 2 holds the two new flops, 686), `make fourstate` and `make gates` on the patched copy.
+The skew targets are taken over register clock pins: the macro clock pins are planned about 0.6 ns ahead
+of the registers, which covers the macros' input hold and shortens their 7.0 ns read (doc/trunk_plan.rst,
+Skew window and Macro clocks). Every macro clock pin arrives within 1 ps of the trunk plan's table.
 
-Release 1.2 against release 1.1: register `DAC_LANES`; 2 flops, 328 gates and 3 fanout buffers added,
-43 gates of the old read-back removed, no start cell moved; hand-off Liberty views of the ECO database
-in views/ (release 1.1's in views/release-1.1); the LEF is unchanged and the SDC views differ only in
-their reference register (doc/integration.rst, Hand-off views); scan chain 2 is 686 flops long.
+Release 1.2.1 against release 1.2 (commit c1eb341): the same function, registers, cells and places; 595
+nets with new wires in place of 11,003, with release 1.1's clock routes kept; four antenna diodes beside
+the loads of two rerouted start nets; new hand-off Liberty views in views/; the LEF is unchanged and the
+SDC views differ from release 1.1's only in their reference register (doc/integration.rst, Hand-off
+views). The ECO takes 33 minutes at 8 threads, 27 of them in its scratch routes.
+
+## Release 1.2
+
+Release 1.2 is commit c1eb341: the same patch, with an ECO that routed every net again (11,003 nets with
+new wires) because OpenROAD's detailed router, in the ECO's own session, did not hand back the clock routes
+that it read. Run `lane-swap-2` built it from a clean checkout of 646007b and signed it off at bee78e9:
+SIGNOFF OPEN, 29 passed, open: mutants (24 of 30) and nets_rerouted (11,003 against 600); setup +0.166 ns
+at slow, hold +0.027 ns at fast in shift, 107.25 mW, skew 0.549 ns across `clk_smp`; DRC, LVS, antenna
+and routing clean (runs/lane-swap-2.rst). Its Liberty views are in the history at bee78e9.
 
 ## Release 1.1
 
@@ -153,11 +169,11 @@ utilization and the 1.6:1 core give, 2,480.64 x 1,561.14 um, is a goal in the lo
 | tb/, tests/ | the top-level testbench, the model's vectors (tests/cases), the four-state reset and gate benches |
 | model/ | the bit-exact reference model and the vector generator |
 | constraints/ | `func.sdc` and `shift.sdc` |
-| flow/ | OpenROAD-flow-scripts configuration, hook scripts, clock trunk and balance, the ECO and the view targets |
+| flow/ | OpenROAD-flow-scripts configuration, hook scripts, clock trunk and balance, the ECOs with the functional ECO's scratch route and wire check, and the view targets |
 | scripts/ | the project's own checks: placed design, four-state reset, gates, scan shift, clock tree, LEF outline; IR feed points |
 | signoff/ | sign-off configuration, the locked limits, the feed points and the pending list |
-| eco/lane_swap/ | release 1.2's patches to the RTL, the model and the bench, and broken copies that the new checks fail on |
-| views/ | the committed Liberty views: release 1.2's, and release 1.1's in views/release-1.1 |
+| eco/lane_swap/ | release 1.2's (and 1.2.1's) patches to the RTL, the model and the bench, and broken copies that the new checks fail on |
+| views/ | the committed Liberty views: release 1.2.1's, and release 1.1's in views/release-1.1 |
 | doc/ | interface specification, plan, design review, verification, flow, trunk plan, integration notes |
 | runs/ | the run table, a record of each run that decided something, and the sign-off figures |
 
