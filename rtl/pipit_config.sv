@@ -19,6 +19,7 @@ module pipit_config (
   output logic [3:0]  gain_shift,
   output logic [3:0]  phase_shift,
   output logic [8:0]  peak_start,
+  output logic [1:0]  dac_lanes,         // [0] main, [1] peak: exchange I and Q
   output logic        host_write,
   output logic        host_read,
   output logic        host_path,         // 0 main, 1 peak
@@ -53,6 +54,7 @@ module pipit_config (
   localparam logic [11:0] CAL_PEAK = 12'h006;
   localparam logic [11:0] FLAGS = 12'h007;
   localparam logic [11:0] CAL_COUNT = 12'h008;
+  localparam logic [11:0] DAC_LANES = 12'h009;
 
   // DECODE
   logic [3:0]  opcode;
@@ -83,6 +85,7 @@ module pipit_config (
       CAL_PEAK:   read_value = cal_peak;
       FLAGS:      read_value = {6'd0, flags};
       CAL_COUNT:  read_value = cal_count;
+      DAC_LANES:  read_value = {14'd0, dac_lanes};
       default: begin
         read_value = '0;
         known = 1'b0;
@@ -100,6 +103,7 @@ module pipit_config (
       CAL_DELAY:  write_value = {6'd0, data[9:0]};
       CAL_STEP:   write_value = {8'd0, data[7:0]};
       PEAK_START: write_value = {7'd0, data[8:0]};
+      DAC_LANES:  write_value = {14'd0, data[1:0]};
       default: begin
         write_value = '0;
         writable = 1'b0;
@@ -198,6 +202,7 @@ module pipit_config (
       cal_delay <= 10'h018;
       step <= 8'h22;
       peak_start <= 9'h100;
+      dac_lanes <= '0;
       staging <= '0;
     end else begin
       if (register_write && (address == CAL_DELAY)) begin
@@ -208,6 +213,9 @@ module pipit_config (
       end
       if (register_write && (address == PEAK_START)) begin
         peak_start <= data[8:0];
+      end
+      if (register_write && (address == DAC_LANES)) begin
+        dac_lanes <= data[1:0];
       end
       if (accept && (opcode == TABLE_GAIN)) begin
         staging <= data;

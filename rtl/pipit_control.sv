@@ -34,6 +34,7 @@ module pipit_control #(
   output logic [8:0]  peak_read_bin,
   input  logic [31:0] peak_read_word,
   output logic        cal_clock_request,
+  output logic [1:0]  dac_lanes,
   output logic [15:0] up_status,
   output logic        up_status_valid,
   output logic        up_status_error
@@ -79,6 +80,7 @@ module pipit_control #(
     .gain_shift      (gain_shift),
     .phase_shift     (phase_shift),
     .peak_start      (peak_start),
+    .dac_lanes       (dac_lanes),
     .host_write      (host_write),
     .host_read       (host_read),
     .host_path       (host_path),

@@ -39,6 +39,7 @@ module pipit_dpd #(
   logic rst_smp_sync_n;
   logic rst_obs_sync_n;
   logic main_busy;
+  logic [1:0] dac_lanes;  // DAC_LANES: [0] main, [1] peak
   logic peak_busy;
   logic main_valid;
   logic peak_valid;
@@ -204,6 +205,7 @@ module pipit_dpd #(
     .peak_read_bin     (peak_read_bin),
     .peak_read_word    (peak_read_word),
     .cal_clock_request (cal_clock_request),
+    .dac_lanes         (dac_lanes),
     .up_status         (up_status),
     .up_status_valid   (up_status_valid),
     .up_status_error   (up_status_error)
@@ -295,6 +297,7 @@ module pipit_dpd #(
   ) u_main_drive (
     .clk         (clk_main),
     .rst_n       (rst_smp_sync_n),
+    .swap        (dac_lanes[0]),
     .i2_sample   (i2_sample),
     .i2_envelope (i2_envelope),
     .i2_angle    (i2_angle),
@@ -313,6 +316,7 @@ module pipit_dpd #(
   ) u_peak_drive (
     .clk         (clk_peak),
     .rst_n       (rst_smp_sync_n),
+    .swap        (dac_lanes[1]),
     .i2_sample   (i2_sample),
     .i2_envelope (i2_envelope),
     .i2_angle    (i2_angle),

@@ -5,6 +5,7 @@ module pipit_drive #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        swap,          // DAC_LANES bit of this path
   input  logic        i2_sample,
   input  logic [16:0] i2_envelope,
   input  logic [15:0] i2_angle,
@@ -110,6 +111,7 @@ module pipit_drive #(
     .next_i      (saturate(rotate_i)),
     .next_q      (saturate(rotate_q)),
     .next_valid  (rotate_valid),
+    .swap        (swap),
     .drive_i     (drive_i),
     .drive_q     (drive_q),
     .drive_valid (drive_valid)
