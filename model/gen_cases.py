@@ -518,18 +518,27 @@ def calibration_samples(rng, iterations, count, top=32000):
     return samples[:count]
 
 
+def peak_moves(magnitude):
+    """Whether CAL_PEAK of a tie with |re| = |im| changes when |im| grows by 490 x 256."""
+    size = math.isqrt(magnitude // 2)
+    if 2 * size * size != magnitude:
+        return False
+    grown = size * size + (size + model.WINDOW * 256) ** 2
+    return (grown >> 48) != (magnitude >> 48)
+
+
 def constant_samples(rng, iterations, count, main, peak):
     """One input for every sample, with the words of its bins, so that every pair ties.
 
     The input is (16a + 8, 0) with a odd and the loop returns (8192 + d, 8192 + e) with d
     and e below 32, so each term of the search is (256a, -256a). The imaginary terms are
     odd multiples of 256, which flips bit 8 of the running sum at every term, and the
-    magnitude 490 x 512a stays at least 5,632 from a multiple of 2^17, so that an error
-    of 490 x 256 in the sum moves CAL_PEAK.
+    magnitude 2 (490 x 256a)^2 lies close enough below a multiple of 2^48 that an
+    imaginary sum larger by 490 x 256 moves CAL_PEAK.
     """
     first = rng.randint(550, 650) * 2 + 1
-    for a in range(first, first + 200, 2):
-        if not 5632 <= (model.WINDOW * 512 * a) % (1 << 17) < 125440:
+    for a in range(first, first + 400, 2):
+        if not peak_moves(2 * (model.WINDOW * 256 * a) ** 2):
             continue
         value_i = 16 * a + 8
         envelope, angle = model.cordic_vector(value_i, 0, iterations)
@@ -602,7 +611,7 @@ def calibration_case(name, iterations):
         # Every pair ties, so the first one wins
         lag = 0
         magnitude = model.delay_search(records, feedback)[2]
-        if not 5632 <= magnitude % (1 << 17) < 125440:
+        if not peak_moves(magnitude):
             raise SystemExit("%s N=%d: magnitude %d too near a step of CAL_PEAK" % (
                 name, iterations, magnitude))
         for n in range(model.WINDOW):

@@ -206,7 +206,7 @@ def delay_search(records, feedback):
                 value_q = filtered[phase][n + lag][1] >> 5
                 real += record_i * value_i + record_q * value_q
                 imaginary += record_q * value_i - record_i * value_q
-            magnitude = abs(real) + abs(imaginary)
+            magnitude = real * real + imaginary * imaginary
             if best is None or magnitude > best[2]:
                 best = (lag, phase, magnitude)
     return best
@@ -228,7 +228,7 @@ def lms_update(records, feedback, lag, phase, main_table, peak_table,
         _, record_angle, record_index = analyse(record_i, record_q, iterations)
         value_i, value_q = fractional_filter(feedback, phase, n + lag)
         feedback_envelope, feedback_angle = cordic_vector(value_i, value_q, iterations)
-        feedback_index = (feedback_envelope * 4975) >> 12
+        feedback_index = table_index(feedback_envelope)
         gain_error = record_index - feedback_index
         phase_error = signed16(record_angle - feedback_angle)
         bin_number = record_index >> 7
@@ -262,7 +262,7 @@ def calibrate(records, feedback, main_table, peak_table, cal_step, peak_start, i
     lms_update(records, feedback, lag, phase, main_table, peak_table,
                cal_step, peak_start, iterations, counts)
     result = 0x8000 | (phase << 4) | lag
-    peak = min(magnitude >> 17, 0xFFFF)
+    peak = min(magnitude >> 48, 0xFFFF)
     return result, peak
 
 

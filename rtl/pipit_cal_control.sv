@@ -48,7 +48,7 @@ module pipit_cal_control #(
   input  logic        search_done,
   input  logic [3:0]  best_lag,
   input  logic [1:0]  best_phase,
-  input  logic [16:0] best_peak,         // best magnitude >> 17
+  input  logic [16:0] best_peak,         // best magnitude >> 48
   output logic        updating,
   input  logic        update_done
 );

@@ -5,6 +5,7 @@ module pipit_control #(
   input  logic        clk_ctrl,
   input  logic        clk_cal,
   input  logic        rst_smp_n,
+  input  logic        rst_test_n,        // rst_smp_n in test mode, else high
   input  logic        clk_obs,
   input  logic        rst_obs_n,
   input  logic        s0_sample,
@@ -309,6 +310,8 @@ module pipit_control #(
   // TABLE PIN REGISTERS
   // Host requests load these at the edge after S0, before G_CAL can open, so they run on the
   // ungated clock. The host is refused while a calibration runs, so the two sources never meet.
+  // In functional mode they clear synchronously, so that the clear reaches every table pin as a timed
+  // path from the reset synchronizer, at one edge. Test mode clears them at once through rst_test_n.
   logic host_main_write;
   logic host_peak_write;
   logic host_main_read;
@@ -319,8 +322,19 @@ module pipit_control #(
   assign host_main_read = host_read && !host_path;
   assign host_peak_read = host_read && host_path;
 
-  always_ff @(posedge clk_ctrl or negedge rst_smp_n) begin
-    if (!rst_smp_n) begin
+  always_ff @(posedge clk_ctrl or negedge rst_test_n) begin
+    if (!rst_test_n) begin
+      main_write <= 1'b0;
+      main_write_bin <= '0;
+      main_write_word <= '0;
+      main_read <= 1'b0;
+      main_read_bin <= '0;
+      peak_write <= 1'b0;
+      peak_write_bin <= '0;
+      peak_write_word <= '0;
+      peak_read <= 1'b0;
+      peak_read_bin <= '0;
+    end else if (!rst_smp_n) begin
       main_write <= 1'b0;
       main_write_bin <= '0;
       main_write_word <= '0;

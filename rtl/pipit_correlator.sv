@@ -12,7 +12,7 @@ module pipit_correlator (
   output logic        done,
   output logic [3:0]  best_lag,
   output logic [1:0]  best_phase,
-  output logic [16:0] best_peak          // best magnitude >> 17
+  output logic [16:0] best_peak          // best magnitude >> 48
 );
 
   // OPERANDS
@@ -103,20 +103,44 @@ module pipit_correlator (
   end
 
   // MAGNITUDE
-  // |re| + |im| is |re + im| when the signs agree and |re - im| when they differ
-  logic signed [33:0] combined;
-  logic [33:0]        magnitude;
-  logic               magnitude_ready;
+  // re^2 + im^2 exactly, one bit of each operand a cycle from the top, so that the ranking does not
+  // depend on the angle of the correlation. |re| and |im| stay below 490 x 2^23 < 2^32. The 33
+  // cycles fit between pass ends, which are at least 490 cycles apart.
+  logic [31:0] real_size;
+  logic [31:0] imaginary_size;
+  logic [4:0]  square_bit;
+  logic        squaring;
+  logic [64:0] magnitude;
+  logic        magnitude_ready;
+  logic [64:0] real_term;
+  logic [64:0] imaginary_term;
 
-  assign combined = (real_sum[32] == imaginary_sum[32]) ? 34'(real_sum) + 34'(imaginary_sum) : 34'(real_sum) - 34'(imaginary_sum);
+  assign real_term = real_size[square_bit] ? 65'(real_size) : 65'd0;
+  assign imaginary_term = imaginary_size[square_bit] ? 65'(imaginary_size) : 65'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      real_size <= '0;
+      imaginary_size <= '0;
+      square_bit <= '0;
+      squaring <= 1'b0;
       magnitude <= '0;
       magnitude_ready <= 1'b0;
     end else begin
-      magnitude <= combined[33] ? 34'(-combined) : 34'(combined);
-      magnitude_ready <= pass_end;
+      magnitude_ready <= squaring && (square_bit == 5'd0) && !start;
+      if (start) begin
+        squaring <= 1'b0;
+      end else if (pass_end) begin
+        real_size <= real_sum[32] ? 32'(-real_sum) : 32'(real_sum);
+        imaginary_size <= imaginary_sum[32] ? 32'(-imaginary_sum) : 32'(imaginary_sum);
+        square_bit <= 5'd31;
+        squaring <= 1'b1;
+        magnitude <= '0;
+      end else if (squaring) begin
+        magnitude <= {magnitude[63:0], 1'b0} + real_term + imaginary_term;
+        square_bit <= square_bit - 5'd1;
+        squaring <= (square_bit != 5'd0);
+      end
     end
   end
 
@@ -125,9 +149,9 @@ module pipit_correlator (
   // replaces the best.
   logic [5:0]  pass;
   logic        take;
-  logic [33:0] best_magnitude;
+  logic [64:0] best_magnitude;
 
-  assign best_peak = best_magnitude[33:17];
+  assign best_peak = best_magnitude[64:48];
 
   assign take = (pass == 6'd0) || (magnitude > best_magnitude);
 

@@ -38,6 +38,7 @@ module pipit_dpd #(
   logic clk_cal;
   logic rst_smp_sync_n;
   logic rst_obs_sync_n;
+  logic rst_smp_test_n;
   logic main_busy;
   logic [1:0] dac_lanes;  // DAC_LANES: [0] main, [1] peak
   logic peak_busy;
@@ -51,6 +52,8 @@ module pipit_dpd #(
     .scan_mode  (scan_mode),
     .rst_n      (rst_smp_sync_n)
   );
+
+  assign rst_smp_test_n = rst_smp_sync_n || !scan_mode;
 
   pipit_reset_sync u_reset_obs (
     .clk        (clk_obs),
@@ -176,6 +179,7 @@ module pipit_dpd #(
     .clk_ctrl          (clk_ctrl),
     .clk_cal           (clk_cal),
     .rst_smp_n         (rst_smp_sync_n),
+    .rst_test_n        (rst_smp_test_n),
     .clk_obs           (clk_obs),
     .rst_obs_n         (rst_obs_sync_n),
     .s0_sample         (s0_sample),

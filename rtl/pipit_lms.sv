@@ -74,15 +74,18 @@ module pipit_lms #(
   assign record_peak = (record_bin >= peak_start);
 
   // FEEDBACK INDEX
-  // e x 4975 / 4096 with 4975 = 4096 + 1024 - 128 - 16 - 1, no saturation
+  // e x 4975 / 4096 with 4975 = 4096 + 1024 - 128 - 16 - 1, saturated to {511, 0} as the record's
+  // index is, so that a right loop gives no gain error above the table's top
   logic [30:0] scaled_envelope;
-  logic [18:0] feedback_index;
+  logic [18:0] full_index;
+  logic [15:0] feedback_index;
 
   assign scaled_envelope = (31'(feedback_envelope) << 12) + (31'(feedback_envelope) << 10) - (31'(feedback_envelope) << 7) - (31'(feedback_envelope) << 4) - 31'(feedback_envelope);
-  assign feedback_index = 19'(scaled_envelope >> 12);
+  assign full_index = 19'(scaled_envelope >> 12);
+  assign feedback_index = (full_index[18:16] != 3'd0) ? 16'hFF80 : full_index[15:0];
 
   logic        error_ready;
-  logic [18:0] error_feedback_index;
+  logic [15:0] error_feedback_index;
   logic [15:0] error_feedback_angle;
   logic [8:0]  record_number;
 
