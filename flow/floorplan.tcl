@@ -1,6 +1,6 @@
-# CORE FROM THE SYNTHESIZED AREA
-# Core area is (standard-cell area + macro area) / CORE_UTILIZATION_TARGET as a CORE_ASPECT:1 rectangle.
-# ABC's buffers are left out, because the floorplan step removes them.
+# CORE AT THE RTL-FREEZE OUTLINE
+# The outline is the one fixed at RTL freeze (52% of the synthesized area then, 1.6:1), which the
+# specification's die goals hold: the core stays 2,460.48 x 1,538.46 um whatever the synthesized area.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -13,11 +13,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION_TARGET)}]
-set site_width 0.48
-set row_height 3.78
-set core_width [expr {$site_width * round(sqrt($core_area * $::env(CORE_ASPECT)) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $::env(CORE_ASPECT) / $row_height)}]
+set core_width 2460.48
+set core_height 1538.46
 
 # Ten microns around the core hold the pins' access and nothing else
 set margin_x 10.08
