@@ -100,10 +100,12 @@ Plan
      - An asynchronous reset assertion inside the write window could write
        LIVE[*j*] and not NEXT[*j* - 1].
      - medium
-     - every flop that drives a macro pin clears at one clock edge from the
-       synchronized reset
+     - every flop that drives a table macro's port A clears synchronously
+       from the synchronized reset in functional mode, so the clear is a
+       timed data path and reaches all three copies at one edge
      - ``test=reset_smp`` (reset in the cycle of a write, then lookup against
-       read-back)
+       read-back); sign-off ``slack`` check, setup and hold of that path in
+       both modes at both corners (run release-1.3)
    * - R12
      - Four parallel complex multiply-accumulates needed 7,800 to 10,400 cells
        against 5,000 budgeted, 12 to 21% over the block's size.
@@ -140,9 +142,12 @@ Plan against the requirements
        flop together and timing analysis does not check the assertion.
      - high
      - the reset synchronizer has no asynchronous clear, so assertion and
-       release are both timed to every flop; gate enable flops reset to open
-     - ``test=reset_smp``, sign-off ``slack`` check, recovery and removal
-       items in both modes (run final-2)
+       release land on a clock edge; the release is timed at every reset pin,
+       and the assertion at the table pins through their synchronous clear
+       (R11); gate enable flops reset to open
+     - ``test=reset_smp``; sign-off ``slack`` check, recovery and removal
+       items in both modes (run final-2) and the table pin registers' clear
+       as a data path (run release-1.3)
    * - S2
      - A status poll inside the record window leaves a cycle without sample;
        whether the DAC drops or keeps the gap, the records near it no longer

@@ -220,7 +220,8 @@ Clocks
      - 0.051 pF
    * - functional period
      - 8.138 ns (122.88 MHz)
-     - 8.138 ns nominal, asynchronous to ``clk_smp``
+     - 8.138 ns nominal, within 3% of 122.88 MHz, asynchronous to
+       ``clk_smp``
    * - shift period
      - 20 ns
      - 20 ns
@@ -404,8 +405,8 @@ The chip's reset control must keep to the rules below.
        and gets no status word.
    * - calibration
      - A ``CAL_START`` in the first cycles after ``rst_obs_n`` rises may be
-       refused with ``PEER_RESET``. From the 8th ``clk_smp`` cycle after the
-       later of the two releases it is accepted.
+       refused with ``PEER_RESET``. From the cycle that begins at the 8th
+       ``clk_smp`` edge after the later of the two releases it is accepted.
    * - tables
      - The tables are undefined at power-up and never cleared by a reset. The
        host loads every bin of both tables before the drive is used, because
@@ -421,8 +422,11 @@ The chip's reset control must keep to the rules below.
 Once up, ``up_ready`` stays at 1 until ``rst_smp_n`` falls again. The block
 never stalls the upstream port, and ``rst_obs_n`` does not change
 ``up_ready``. A reset of the observation side alone leaves the sample path
-running, abandons a calibration in progress and refuses ``CAL_START`` with
-``PEER_RESET`` until its release has crossed.
+running. The ``clk_smp`` side sees the fall at most 3 ``clk_obs`` cycles and
+4 ``clk_smp`` cycles after it. A ``CAL_START`` before then may be accepted,
+and that calibration ends with flag 8. From then until the release has
+crossed, a calibration in progress ends with flag 8 and ``CAL_START`` is
+refused with ``PEER_RESET``.
 
 Lane order
 ----------

@@ -47,7 +47,9 @@ Ports
    * - ``clk_obs``
      - in
      -
-     - observation clock, 122.88 MHz nominal, asynchronous to ``clk_smp``
+     - observation clock, 122.88 MHz nominal and within 3% of it,
+       asynchronous to ``clk_smp``; the cycle bounds of the calibration and
+       of the resets below hold over this range
    * - ``rst_obs_n``
      - in
      - async
@@ -162,7 +164,8 @@ N iterations. With ``I``, ``Q`` the input (zero for a cycle without sample):
 326, 163, 81, 41, 20, 10, 5, 3, 1 for i = 0 to 13. Both updates in an
 iteration use the values from before it. ``x`` and ``y`` never exceed 19 bits
 signed, so no intermediate value wraps. The envelope carries the CORDIC gain
-(about 1.6468), and reaches 76,312 at I = Q = -32768.
+(about 1.6468), and reaches 76,311 at I = Q = -32768 (76,312 at N = 13 and
+14).
 
 Table index
 ~~~~~~~~~~~
@@ -395,8 +398,9 @@ Error codes, in ``up_status`` with ``up_status_error`` at 1:
      - ``CAL_START`` in a cycle with ``up_rx_slot`` at 1
    * - 0x0004
      - ``PEER_RESET``
-     - ``CAL_START`` while the ``clk_obs`` domain is in reset or its last
-       capture handshake has not returned to idle
+     - ``CAL_START`` while the ``clk_smp`` side sees the ``clk_obs`` domain
+       in reset (see Resets) or its last capture handshake has not returned
+       to idle
 
 Where more than one applies, the lowest code is given.
 
@@ -424,7 +428,7 @@ Requests on one resource
   same cycle would return busy.
 * ``CAL_START`` is also refused with ``PEER_RESET`` for the few cycles after a
   capture in which the acknowledge is still returning to idle (at most 8
-  cycles after the capture ends).
+  cycles after ``CAL_STATE`` first reads idle).
 
 Registers
 ---------
@@ -462,7 +466,9 @@ Registers
      - ``CAL_STATE``
      - RO
      - 0x0000
-     - [1:0] 0 idle, 1 capture, 2 search, 3 update; [2] busy
+     - [1:0] 0 idle, 1 capture, 2 search, 3 update; [2] busy, which is 1
+       exactly when [1:0] is not 0. The steps follow in this order, and the
+       cycle of each change of step is free.
    * - 0x005
      - ``CAL_RESULT``
      - RO
@@ -472,7 +478,7 @@ Registers
      - ``CAL_PEAK``
      - RO
      - 0x0000
-     - the winning correlation magnitude, ``min(magnitude >> 17, 0xFFFF)``
+     - the winning pair's magnitude, ``min(magnitude >> 48, 0xFFFF)``
    * - 0x007
      - ``FLAGS``
      - RO, clear on read
@@ -507,7 +513,9 @@ Registers
    * - 3
      - ``dac_fifo_status[3]`` seen high (peak FIFO overflow)
    * - 4
-     - capture abandoned: a cycle without sample (gap or packet) inside the record window
+     - capture abandoned: a cycle without sample (gap or packet) inside the
+       record window. A record-window cycle with ``up_rx_slot`` at 1 sets
+       flag 5 only, also when it carries a packet.
    * - 5
      - capture abandoned: a receive slot started before the capture ended
    * - 6
@@ -519,22 +527,24 @@ Registers
    * - 9
      - calibration completed
 
-``dac_fifo_status`` is sampled every ``clk_smp`` cycle outside reset, so a
-flag high in cycle *k* is an event of cycle *k*.
+``dac_fifo_status`` is sampled in every ``clk_smp`` cycle from the one that
+ends at the edge at which ``up_ready`` rises, so a flag high in cycle *k* is
+an event of cycle *k*.
 
 Calibration
 -----------
 
 A calibration runs in the background while samples flow. It has three steps:
-capture, delay search and table update.
+capture, delay search and table update. A calibration that is not abandoned
+reads idle at most C + 34,000 cycles after its ``CAL_START``.
 
 Start and capture
 ~~~~~~~~~~~~~~~~~
 
 A ``CAL_START`` in cycle *c* is accepted when no calibration runs, ``up_rx_slot``
-is 0 in cycle *c*, and the ``clk_obs`` domain is out of reset with its
-handshake idle. The samples presented in cycles *c* + 1 to *c* + 512 are
-records 0 to 511. Each record holds the sample's I and Q, its table index and
+is 0 in cycle *c*, and the ``clk_smp`` side sees the ``clk_obs`` domain out
+of reset (see Resets) with its handshake idle. The samples presented in
+cycles *c* + 1 to *c* + 512 are records 0 to 511. Each record holds the sample's I and Q, its table index and
 its angle. Each of those 512 cycles must carry a sample: a cycle without one
 (``up_valid`` low, a packet, or ``up_ready`` low) abandons the capture with
 flag 4. A packet in that window is still handled and answered.
@@ -547,17 +557,23 @@ feedback 0 and the sample at edge 3 + *i* is feedback *i*, for *i* up to 511.
 ``fb_valid`` must be 1 at each of those 512 edges, or the ``clk_obs`` side
 abandons the capture and reports it (flag 6). The ``clk_obs`` side then returns
 its acknowledge with the request's one-bit tag, and the request and the
-acknowledge fall in turn.
+acknowledge fall in turn. The acknowledge arrives at most 3 ``clk_obs``
+cycles and 3 ``clk_smp`` cycles after the ``clk_obs`` edge of feedback 511,
+or of the edge at which ``fb_valid`` was low. A receive slot in that interval
+may or may not abandon the capture.
 
 The capture is also abandoned when ``up_rx_slot`` is 1 in any cycle from *c* +
 1 until the acknowledge arrives (flag 5), when no acknowledge has arrived
 4,096 cycles after the request rose (flag 7, at edge *c* + 1 + C + 4096), and
-when the ``clk_obs`` domain enters reset (flag 8). A record-window cycle
-without sample because ``up_rx_slot`` is 1 sets flag 5 only. Where several
-causes meet in one cycle, each sets its flag. A ``clk_obs`` reset that is
-seen in the cycle in which the last update lands still abandons the
-calibration: the results are not updated and only flag 8 is set. A reset of the ``clk_obs`` domain during the search or the
-update also ends the calibration with flag 8. After any abandon the tables
+when the ``clk_obs`` domain enters reset (flag 8). Where several causes meet
+in one cycle, each sets its flag. Once a cause has ended the calibration,
+causes of later cycles set no flag. A cause on the ``clk_smp`` side up to 3
+``clk_obs`` cycles and 4 ``clk_smp`` cycles after the ``clk_obs`` edge at
+which ``fb_valid`` was low may end the calibration first, and flag 6 is then
+not set. A ``clk_obs`` reset that is seen in the cycle in which the last
+update lands still abandons the calibration: the results are not updated and
+only flag 8 is set. A reset of the ``clk_obs`` domain during the search or
+the update also ends the calibration with flag 8. After any abandon the tables
 keep what they hold, ``CAL_RESULT`` keeps its last value and the block returns
 to idle, with its flag set, at most 40 cycles after the cause. When the
 ``clk_obs`` side drops a capture because the request fell, it sets no flag of
@@ -608,12 +624,15 @@ W = 512 - 15 - 7 = 490 samples, for each lag *l* (0 to 15) and phase *p*:
    v[m]   = y_p[m], each part >>> 5                       (12 bits signed)
    acc(l, p) = sum over n = 0 .. W-1 of r[n] * conj(v[n + l])
    re = sum (r_i * v_i + r_q * v_q);   im = sum (r_q * v_i - r_i * v_q)
-   magnitude(l, p) = |re| + |im|
+   magnitude(l, p) = re^2 + im^2                         (exact, 65 bits)
 
 Pairs are visited in the order *l* = 0 .. 15, and for each *l*, *p* = 0 .. 3.
 The first pair sets the best; a later pair replaces it only with a strictly
 larger magnitude. No pass reads a feedback sample past 511 or a record past
-489.
+489. The magnitude must not depend on the angle of the correlation: for a
+signal whose spectrum is not symmetric about DC that angle turns from pair to
+pair, and a measure such as |re| + |im|, which varies by up to 1.41 with the
+angle, ranks a neighbouring pair above the right one.
 
 The winning pair (*l*, *p*) means that feedback index *n* + *l* + 3 + *p*/4
 carries the sample of record *n*. Take ``clk_obs`` at the period of
@@ -642,9 +661,12 @@ give the errors against the record's table index ``idx_rec`` and angle
 
 .. code-block:: text
 
-   idx_fb  = (e_fb * 4975) >> 12                    (no saturation)
+   idx_fb  = (e_fb * 4975) >> 12, or 65,408 ({511, 0}) when that is 65,536 or more
    e_gain  = idx_rec - idx_fb                       (signed)
    e_phase = (a_rec - a_fb) mod 2^16, as signed 16 bits
+
+The feedback's index saturates as the record's does, so a loop that is
+already right gives no gain error for inputs above magnitude 32,768 either.
 
 A record whose I and Q are both 0 is skipped. Otherwise the record's bin *b*
 and fraction *f* give two updates with weights 128 - *f* (bin *b*) and *f*
@@ -665,11 +687,21 @@ update runs the lookup sees each write as it lands, by the rule above.
 ``CAL_STATE``, ``CAL_RESULT``, ``CAL_PEAK``, ``CAL_COUNT`` and flag 9 change
 when the last update has landed.
 
+Every update of a calibration takes its error from the one capture, so a bin
+moves by the sum of the steps of its records. The gain of a bin converges
+only while the sum of *w* times ``idx_rec`` over those records stays below
+2^(8 + ``mu_g``) times the bin's gain, and its phase only while the sum of *w*
+stays below 2^(8 + ``mu_p``). A tone puts all 490 records on two bins and
+needs ``mu_g`` of at least 9 and ``mu_p`` of at least 8.
+
 Resets
 ------
 
 Each reset is asserted and released synchronously to its own clock, through a
 synchronizer of two flops. The clock must run while its reset is low.
+``clk_obs`` may stop while ``rst_obs_n`` is high. A capture waiting for it ends
+with flag 7, and ``CAL_START`` may be refused with ``PEER_RESET`` until
+``clk_obs`` has run 3 cycles and 4 ``clk_smp`` cycles more have passed.
 
 .. list-table::
    :header-rows: 1
@@ -685,16 +717,21 @@ synchronizer of two flops. The clock must run while its reset is low.
        in progress is abandoned, and the ``clk_obs`` side, seeing its peer in
        reset, abandons its capture and returns its handshake to idle.
    * - ``rst_obs_n``
-     - Clears every ``clk_obs`` register. The ``clk_smp`` side, seeing its peer
-       in reset, abandons a calibration in progress (flag 8) and refuses
-       ``CAL_START`` with ``PEER_RESET`` until the peer's release has crossed.
+     - Clears every ``clk_obs`` register. The ``clk_smp`` side sees the fall
+       at most 3 ``clk_obs`` cycles and 4 ``clk_smp`` cycles after it. A
+       ``CAL_START`` before then may be accepted, and that calibration ends
+       with flag 8. From then until the release has crossed, a calibration in
+       progress ends with flag 8 and ``CAL_START`` is refused with
+       ``PEER_RESET``.
 
 Tables are undefined at power-up, and the drive of a sample whose bin, or
 whose next bin below 511, was never written is undefined. Tables are never
 cleared by a reset, and a table write can never be cut in half: a
 reset that asserts in the cycle of a write either lets the whole write land in
-all three copies or stops all of it, because every flop that drives a table
-pin clears at the same clock edge.
+all three copies or stops all of it. Every flop that drives a table pin
+clears synchronously, at the first ``clk_smp`` edge after the synchronizer's
+output falls, so the clear is a timed path that reaches all pins at one edge.
+In test mode these flops clear at once with every other register.
 
 Minimum length and the first access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -706,8 +743,8 @@ capture handshake. ``up_ready`` rises at the third ``clk_smp`` edge after
 cycle with ``up_ready`` at 1. A transfer while ``up_ready`` is 0 is ignored
 and gets no status word. A ``CAL_START`` sent in the first cycles after
 ``rst_obs_n`` rises is either refused with ``PEER_RESET`` or accepted and
-completed normally. From the 8th ``clk_smp`` cycle after the later of the
-two releases it is accepted.
+completed normally. From the cycle that begins at the 8th ``clk_smp`` edge
+after the later of the two releases it is accepted.
 
 Test-mode reset
 ~~~~~~~~~~~~~~~
@@ -738,9 +775,9 @@ the pulse:
   edge its condition counts only cycles that end at or after that edge.
 * A table write that has not landed by the fall of the pulse does not land
   in any copy.
-* ``CAL_START`` is accepted from the 8th ``clk_smp`` cycle after the later of
-  the two domains' pulses. What a test-mode pulse does to a calibration in
-  progress is not specified: the other domain may not see a pulse shorter than
+* ``CAL_START`` is accepted from the cycle that begins at the 8th ``clk_smp``
+  edge after the later of the two domains' pulses. What a test-mode pulse
+  does to a calibration in progress is not specified: the other domain may not see a pulse shorter than
   its synchronizer.
 
 Setting ``scan_mode`` to 1 or back to 0 while both reset ports and both

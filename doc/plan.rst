@@ -195,7 +195,8 @@ gets both interpolation points.
 
 An update of bin *j* writes LIVE[*j*], NEXT[*j* - 1] and UPD[*j*] through port
 A in one cycle. Port A's MEN, WEN, address and data come straight from flops
-that all clear at one clock edge, so a reset cannot split a write. The lookup
+that clear synchronously from the synchronized reset, so the clear reaches all
+three copies at one edge and a reset cannot split a write. The lookup
 compares its address with the write's beside the read, registers the compare
 and the write word with the read data, and selects after the read register.
 NEXT[511] is never written, and the select at bin 511 keeps it out of the
@@ -304,12 +305,19 @@ Resets
 ------
 
 ``rst_smp_n`` and ``rst_obs_n`` each pass through a two-flop synchronizer that
-has no asynchronous clear, so both assertion and release land on a clock edge
-and the reset is timed to every flop like any other path. That keeps a reset
-from clearing one copy's write enable before an edge and another's after it.
-``scan_mode`` selects the port reset for test. Each domain passes its reset
-state to the other as a level through a two-flop synchronizer that resets to
-"peer in reset".
+has no asynchronous clear, so both assertion and release land on a clock edge.
+The release is timed at every reset pin by recovery and removal. The flops
+that drive the table macros' port A clear synchronously from the synchronizer
+in functional mode, so their clear is an ordinary data path that sign-off
+times for setup and hold, and it reaches every copy's pins at the same edge.
+That keeps a reset from clearing one copy's write enable before an edge and
+another's after it. Every other flop clears through its reset pin, whose
+clear-to-output arc the timing analysis leaves out. None of those drives a
+table write pin: at the capture and record macros a clear can only spoil data
+of the calibration that the reset abandons. ``scan_mode`` selects the port
+reset for test, and in test mode the table pin flops clear at once with the
+rest. Each domain passes its reset state to the other as a level through a
+two-flop synchronizer that resets to "peer in reset".
 
 Floorplan
 ---------

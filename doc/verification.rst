@@ -52,10 +52,12 @@ The main words of its bin and the next are set so that the loop returns
 (8192 + d, 8192 + e) with d and e below 32, and the peaking gain there is 0.
 Every term of the search is then (256a, -256a), so all 64 pairs tie and the
 first must win. The imaginary terms are odd multiples of 256, so bit 8 of the
-imaginary sum changes with every term. The generator picks *a* so that the
-winning magnitude lies at least 5,632 from a multiple of 2^17. An inverted bit
-8 in the accumulator then moves the sum by 490 x 256 = 125,440, which changes
-``CAL_PEAK``. Its ``CAL_DELAY`` is 2N + 6 + E (l = -3), so feedback 0 to 511
+imaginary sum changes with every term. The winning magnitude is 2 (125,440
+*a*)^2, and the generator picks *a* so that it lies close enough below a
+multiple of 2^48 that an imaginary sum larger by 490 x 256 = 125,440 (an
+inverted bit 8 in the accumulator) changes ``CAL_PEAK``. With the squared
+magnitude the step is only about 0.13 of a ``CAL_PEAK`` step, so one
+direction of the error can be pinned and the other cannot. Its ``CAL_DELAY`` is 2N + 6 + E (l = -3), so feedback 0 to 511
 carry records 0 to 511 and no pair reads the cycle of ``CAL_START``.
 
 Testbench
