@@ -5,7 +5,7 @@ include flow/flow.mk
 include flow/views.mk
 include flow/lane_swap.mk
 
-.PHONY: all cases bench function fourstate gates scan clocks picture early ci signoff signoff-base signoff-run clean \
+.PHONY: all cases bench function fourstate gates scan clocks picture early ci signoff signoff-run clean \
 	lane-swap-bench lane-swap-function lane-swap-signoff lane-swap-checks lane-swap-views lane-swap-views-commit lane-swap-picture
 
 all: function flow-place
@@ -55,7 +55,8 @@ early:
 
 # RELEASE 1.2: LANE EXCHANGE ECO
 # Function of the patched copy, sign-off of the ECO database, its hand-off views and the project's
-# own checks on it
+# own checks on it. The ECO patches release 1.1's RTL and routes on release 1.1's database, so these
+# targets run at commit 324cb11; rtl/ has held the exchange since, and no other target uses them.
 LANE_SWAP_CONFIG = signoff/pipit_dpd_lane_swap.toml
 LANE_SWAP_DB = $(LANE_SWAP_RESULTS)/6_final.odb
 
@@ -94,7 +95,6 @@ lane-swap-checks: lane-swap-copy
 # CI: function with mutants, flow through global placement with its checks, early sign-off
 ci:
 	$(MAKE) function
-	$(MAKE) lane-swap-bench
 	$(MAKE) fourstate
 	$(MAKE) gates
 	$(MAKE) flow-ci NUM_CORES=8
@@ -102,15 +102,11 @@ ci:
 	signoff run $(CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # FULL SIGN-OFF FROM A CLEAN CHECKOUT
-# The flow to GDS with its ECO, the hand-off views, the sign-off run and the project's own checks on the
-# final database. Later steps still run when an earlier check fails (-k), so that every miss shows.
-# Release 1.1's sign-off and the ECO's layout run side by side, each with 8 threads.
+# The flow to GDS with its two ECO rounds, the hand-off views, the sign-off run and the project's own
+# checks on the final database. Later steps still run when an earlier check fails (-k), so that every
+# miss shows.
 signoff:
 	$(MAKE) flow-eco NUM_CORES=8
-	$(MAKE) -j2 -k signoff-base flow-lane-swap NUM_CORES=8
-	$(MAKE) -k lane-swap-views lane-swap-signoff lane-swap-checks NUM_CORES=8
-
-signoff-base:
 	$(MAKE) -j1 -k views signoff-run fourstate gates scan clocks NUM_CORES=8 SCAN_DB=$(FINAL_RESULTS)/6_final.odb
 
 signoff-run:

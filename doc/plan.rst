@@ -322,8 +322,10 @@ two-flop synchronizer that resets to "peer in reset".
 Floorplan
 ---------
 
-The core follows from the first synthesis: (standard-cell area + 9 x 150,650
-um2) / 0.52, as a 1.6:1 rectangle. The architecture's estimate was about 2,450
+The core was set from the first synthesis, (standard-cell area + 9 x 150,650
+um2) / 0.52 as a 1.6:1 rectangle, and was frozen with the RTL at 2,460.48 x
+1,538.46 um (die 2,480.64 x 1,561.14 um), which the specification's die goals
+hold. Later syntheses keep that outline. The architecture's estimate was about 2,450
 x 1,530 um for 0.6 mm2 of cells; the run records give the figure from the
 synthesized netlist.
 

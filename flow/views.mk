@@ -57,9 +57,9 @@ $(VIEWS_DIR)/pipit_dpd_%_sdc_check.txt: $(VIEWS_DIR)/pipit_dpd_%.sdc $(VIEWS_DIR
 		> $@.partial; status=$$?; cat $@.partial; [ $$status -eq 0 ] && mv $@.partial $@
 
 # COMMITTED VIEWS
-# The Liberty views are kept in views/ (release 1.2, the hand-off) and views/release-1.1, and sign-off
-# compares them with a fresh build ([[rebuilt]])
-VIEWS_COMMIT_DIR ?= $(PROJECT_DIR)/views/release-1.1
+# The hand-off's Liberty views are kept in views/, and sign-off compares them with a fresh build
+# ([[rebuilt]])
+VIEWS_COMMIT_DIR ?= $(PROJECT_DIR)/views
 
 views-commit: $(VIEW_LIBS)
 	mkdir -p $(VIEWS_COMMIT_DIR)

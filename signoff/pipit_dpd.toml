@@ -62,15 +62,15 @@ max = 2480.64
 figure = "die_height_um"
 max = 1561.14
 
-# Release 1.1's port timing model, committed by make views-commit and written again by make views
+# Port timing model of the hand-off views, committed by make views-commit and written again by make views
 [[rebuilt]]
-committed = "views/release-1.1/pipit_dpd_slow.lib"
+committed = "views/pipit_dpd_slow.lib"
 built = "build/views/pipit_dpd_slow.lib"
 
 [[rebuilt]]
-committed = "views/release-1.1/pipit_dpd_typ.lib"
+committed = "views/pipit_dpd_typ.lib"
 built = "build/views/pipit_dpd_typ.lib"
 
 [[rebuilt]]
-committed = "views/release-1.1/pipit_dpd_fast.lib"
+committed = "views/pipit_dpd_fast.lib"
 built = "build/views/pipit_dpd_fast.lib"
