@@ -728,10 +728,12 @@ Tables are undefined at power-up, and the drive of a sample whose bin, or
 whose next bin below 511, was never written is undefined. Tables are never
 cleared by a reset, and a table write can never be cut in half: a
 reset that asserts in the cycle of a write either lets the whole write land in
-all three copies or stops all of it. Every flop that drives a table pin
-clears synchronously, at the first ``clk_smp`` edge after the synchronizer's
-output falls, so the clear is a timed path that reaches all pins at one edge.
-In test mode these flops clear at once with every other register.
+all three copies or stops all of it. A host table write whose packet the
+port takes at the first ``clk_smp`` edge after ``rst_smp_n`` falls, or
+earlier, lands in all three copies. Every flop that drives a table pin clears
+synchronously, at the first ``clk_smp`` edge after the synchronizer's output
+falls, so the clear is a timed path that reaches all pins at one edge. In test
+mode these flops clear at once with every other register.
 
 Minimum length and the first access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
