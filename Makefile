@@ -5,7 +5,7 @@ include flow/flow.mk
 include flow/views.mk
 include flow/lane_swap.mk
 
-.PHONY: all cases bench function fourstate gates scan clocks picture early ci signoff signoff-run clean \
+.PHONY: all cases bench bench-n14 function fourstate gates scan clocks picture early ci signoff signoff-run clean \
 	lane-swap-bench lane-swap-function lane-swap-signoff lane-swap-checks lane-swap-views lane-swap-views-commit lane-swap-picture
 
 all: function flow-place
@@ -20,6 +20,10 @@ bench:
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+# The run with the carrier searches, with the design at CORDIC_ITERATIONS = 14
+bench-n14:
+	scripts/bench_n14.sh
 
 # FOUR-STATE RESET SIMULATION (Icarus)
 fourstate:
@@ -95,6 +99,7 @@ lane-swap-checks: lane-swap-copy
 # CI: function with mutants, flow through global placement with its checks, early sign-off
 ci:
 	$(MAKE) function
+	$(MAKE) bench-n14
 	$(MAKE) fourstate
 	$(MAKE) gates
 	$(MAKE) flow-ci NUM_CORES=8
@@ -107,7 +112,7 @@ ci:
 # miss shows.
 signoff:
 	$(MAKE) flow-eco NUM_CORES=8
-	$(MAKE) -j1 -k views signoff-run fourstate gates scan clocks NUM_CORES=8 SCAN_DB=$(FINAL_RESULTS)/6_final.odb
+	$(MAKE) -j1 -k views signoff-run bench-n14 fourstate gates scan clocks NUM_CORES=8 SCAN_DB=$(FINAL_RESULTS)/6_final.odb
 
 signoff-run:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record

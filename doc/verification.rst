@@ -311,12 +311,68 @@ turn per step as (I, Q) to (-Q, I) in 16 bits. The half-sample loop returns
 ((F(*k*) + F(*k* - 1)) >>> 1) per part. ``fb_valid`` is 1 except where a run
 drops it.
 
+The two tests below use a loop that only the bench has. It returns the main
+drive alone, scaled by a gain *g* and turned by an angle theta, with the same
+timing:
+
+.. code-block:: text
+
+   c = round(32768 g cos(theta));  s = round(32768 g sin(theta))
+   F(k) = (saturate((c * main_i - s * main_q + 2^14) >>> 15),
+           saturate((s * main_i + c * main_q + 2^14) >>> 15))
+
+Calibrations of the bench's own signals
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two tests calibrate on signals that the bench generates itself, so their
+expectations come from the interface specification and not from the model.
+Both write gain 48,334 and phase 0 to every bin of both paths, set
+``PEAK_START`` to 511 and send 64 samples, ``CAL_START`` and 576 more samples,
+one in every cycle. They then poll ``CAL_STATE`` every 26 cycles, with random
+traffic between the reads, until it reads idle. The drive is compared as in
+any calibration until the update. The tables are then forgotten, and the
+result registers, ``CAL_COUNT`` and ``FLAGS`` are read. Each calibration
+prints the cycles from ``CAL_START`` to the last busy read and to the first
+idle read, and each test prints its largest idle figure less C, so that the
+bound of C + 34,000 cycles can be judged from the log.
+
+* Carrier search (``test=cal_lag15``, after its case). The samples are
+  (a + jb) e^(j 2 pi 0.1 k), where a and b are independent one-pole noise
+  a[k] = 0.85 a[k-1] + 0.527 w[k] with w uniform at 7,000 RMS, and I and Q
+  are each clipped to 30,000. ``CAL_STEP`` is 0x00FF, so the tables hardly
+  move. Four trials, each with its own ``$urandom`` seed, use (l, E, theta)
+  of (9, 3, 0), (2, 6, pi/8), (12, 2, pi/4) and (6, 5, 3 pi/8) with g = 0.8
+  and ``CAL_DELAY`` = 2N + 3 + E - l, and each must give ``CAL_RESULT``
+  0x8000 | l. At a carrier of 0.1 of the sample rate the pairs a quarter
+  sample apart carry almost the same power, turned by 9 degrees, so the right
+  pair wins by about 1.5% of magnitude. A ranking by ``|re| + |im|``, which
+  changes by up to 41% with the turn alone, fails three of the four trials
+  (for example 0x8018 where 0x8009 is due). The tables are written again
+  before each trial.
+* Table top (``test=cal_lag0``, after its case). The samples are uniform over
+  the disc of radius 36,000, each part saturated to 16 bits, so about 17% of
+  them lie above magnitude 32,768, which the table index maps to bin 511 with
+  fraction 0. The loop returns the main drive unchanged (g = 1, theta = 0,
+  E = 3), with ``CAL_STEP`` at 0x0022 and ``CAL_DELAY`` = 2N + 3 + 3 - 6.
+  Three calibrations follow each other on the same tables. Each must give
+  ``CAL_RESULT`` 0x8006, and after each the bench reads every word back and
+  requires the gains of main bins 510 and 511 and of peaking bin 511 to lie
+  within 2% of 48,334. With the loop already right every error is zero up to
+  rounding. A feedback index without the saturation of the record's index
+  gives each record above the top a gain error of down to about -6,600,
+  which drives bin 511 to 0 and to 65,535 on alternate calibrations and
+  moves bin 510 by several percent.
+
+The sign-off bench runs the design at its default N. ``make bench-n14``
+builds the same bench against the design at ``CORDIC_ITERATIONS`` = 14 and
+runs ``test=cal_lag15`` (see Project checks).
+
 Runs
 ----
 
 Each run starts with both resets, measures the latency and checks the
-bench's reference. All twelve take about 3.5 s together at N = 10
-(about 540,000 cycles).
+bench's reference. All twelve take about 5 s together at N = 10
+(about 790,000 cycles).
 
 .. list-table::
    :header-rows: 1
@@ -334,11 +390,15 @@ bench's reference. All twelve take about 3.5 s together at N = 10
    * - ``+test=cal_lag0``
      - calibration with residual lag 0; gains that clamp at 0 and 65,535;
        records on the same bins back to back; every table word read back;
-       drive after the update
+       drive after the update. Then the table-top test: three calibrations
+       with inputs above the table's top and a perfect loop, gains of bins
+       510 and 511 within 2%
      - R3, R7, S3 (case 3)
    * - ``+test=cal_lag15``
      - calibration with residual lag 15 and a quarter turn in the loop;
-       window pairing at the largest lag; read-back
+       window pairing at the largest lag; read-back. Then the carrier search:
+       four calibrations on a carrier at 0.1 of the sample rate, each giving
+       its lag with phase 0
      - R3, R4
    * - ``+test=cal_half``
      - loop delay of 1.5 samples; the search gives phase 2 and the update
@@ -703,6 +763,10 @@ bad input to see it fail.
    * - check
      - what it holds
      - seen to fail on
+   * - ``make bench-n14`` (``scripts/bench_n14.sh``)
+     - Verilator: the testbench's ``test=cal_lag15`` against the design at ``CORDIC_ITERATIONS`` = 14,
+       with N = 14 measured and BENCH PASS as the last line of the log
+     - a copy whose expected lag was 11 where 12 is due, no ``verilator`` on the path, and a kit path without the SRAM model
    * - ``make fourstate`` (``scripts/fourstate.sh``)
      - Icarus, four-state: no control output unknown after either reset
      - the RTL with the reset of ``up_status_valid``, ``up_ready`` and ``dac_valid`` removed
@@ -747,6 +811,17 @@ about 10 s. It fails unless each gate was seen open, stopped and opened by
 count of N + 4 and a drive enable without the output sample flag were each
 seen to fail, and a missing simulator ends the run with ``GATES FAIL``.
 
+``scripts/bench_n14.sh`` builds in ``build/bench_n14/`` with the kit's SRAM and
+cell models. Verilator 5.046 accepts a ``defparam`` only one level down and
+rejects a parameter override in a configuration, and Icarus cannot build the
+testbench, which uses unpacked structures. The script therefore compiles a
+copy of the top RTL file whose ``CORDIC_ITERATIONS`` default reads 14, and
+stops unless that is the only line that differs. It fails on a missing tool or
+kit file, a build error, a time-out after 300 s, a non-zero exit, a log
+without N = 14, and a last line other than BENCH PASS. With only the third
+carrier trial kept, a copy of the testbench that expected lag 11 failed with
+``CAL_RESULT 800c, expected 800b``, and the same copy with lag 12 passed.
+
 The skew figures are taken over flip-flops. The macro clocks are planned about 0.6 ns ahead of their
 input registers (trunk plan, Macro clocks, which also gives where release 1.1 clocks some macro ports with
 the registers), so they are reported beside the figure but not judged. The DAC output flops are judged with
@@ -782,8 +857,9 @@ What is not checked
   after reset only has force in a four-state simulator. The four-state reset
   simulation covers it.
 * The cycle of each LMS write, and the drive while the update runs.
-* The length of the delay search; the bench polls ``CAL_STATE`` every few
-  hundred cycles.
+* The length of a calibration. The carrier and table-top tests print it to
+  within 26 cycles, and the other tests poll ``CAL_STATE`` every few hundred
+  cycles.
 * The exact cycle from which an abandoned capture stops refusing packets with
   ``BUSY``, and from which ``FLAGS`` shows flags 4 to 9. The bench reads them
   at least 40 cycles later.

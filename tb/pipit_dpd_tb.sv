@@ -405,6 +405,9 @@ module pipit_dpd_tb;
   int   loop_sum_q [64];
   int   fb_drop_first = -1;
   int   fb_drop_last = -1;
+  bit   loop_main_only = 1'b0;   // main drive alone, times (loop_cos + j loop_sin) / 2^15
+  int   loop_cos = 32768;
+  int   loop_sin = 0;
 
   function automatic void loop_rotate(inout int value_i, inout int value_q);
     int swap;
@@ -427,6 +430,8 @@ module pipit_dpd_tb;
     int main_q;
     int peak_i;
     int peak_q;
+    longint turned_i;
+    longint turned_q;
     #0.05;
     edge_number = smp_edge;
 
@@ -435,8 +440,15 @@ module pipit_dpd_tb;
     main_q = signed16(loop_lanes & 1 ? dac_main_i : dac_main_q);
     peak_i = signed16(loop_lanes & 2 ? dac_peak_q : dac_peak_i);
     peak_q = signed16(loop_lanes & 2 ? dac_peak_i : dac_peak_q);
-    loop_sum_i[edge_number % 64] = (main_i + peak_i) >>> 1;
-    loop_sum_q[edge_number % 64] = (main_q + peak_q) >>> 1;
+    if (loop_main_only) begin
+      turned_i = longint'(loop_cos) * main_i - longint'(loop_sin) * main_q;
+      turned_q = longint'(loop_sin) * main_i + longint'(loop_cos) * main_q;
+      loop_sum_i[edge_number % 64] = saturate16(int'((turned_i + 16384) >>> 15));
+      loop_sum_q[edge_number % 64] = saturate16(int'((turned_q + 16384) >>> 15));
+    end else begin
+      loop_sum_i[edge_number % 64] = (main_i + peak_i) >>> 1;
+      loop_sum_q[edge_number % 64] = (main_q + peak_q) >>> 1;
+    end
     value_i = loop_sum_i[(edge_number - loop_delay + 64) % 64];
     value_q = loop_sum_q[(edge_number - loop_delay + 64) % 64];
     if (loop_half) begin
@@ -1297,6 +1309,8 @@ module pipit_dpd_tb;
     end
   endtask
 
+  int busy_read_cycle;   // the last read of poll_idle that showed a calibration
+
   // Poll CAL_STATE every few hundred cycles with traffic until idle; returns the cycle
   task automatic poll_idle(input int limit, input int interval, output int done);
     int t;
@@ -1317,6 +1331,7 @@ module pipit_dpd_tb;
       if (!(valid && !error && (value == 5 || value == 6 || value == 7)))
         fail($sformatf("CAL_STATE %04h (valid %b, error %b) while a calibration runs", value,
                        valid, error));
+      busy_read_cycle = t;
       traffic(interval);
     end
     fail($sformatf("calibration did not end within %0d cycles", limit));
@@ -1872,6 +1887,175 @@ module pipit_dpd_tb;
     run_case("cal_small", 1'b0);
   endtask
 
+  // CALIBRATIONS OF THE BENCH'S OWN SIGNALS
+
+  localparam real PI = 3.14159265358979;
+
+  real carrier_a = 0.0;
+  real carrier_b = 0.0;
+  int  carrier_step = 0;
+  int  idle_after_delay = 0;   // most cycles from CAL_START + C to an idle read
+
+  function automatic real uniform_noise(input real rms);
+    return ($urandom_range(1000000, 0) / 500000.0 - 1.0) * rms * $sqrt(3.0);
+  endfunction
+
+  function automatic int clip(input real value, input int limit);
+    if (value > limit) return limit;
+    if (value < -limit) return -limit;
+    return int'(value);
+  endfunction
+
+  // Complex low-pass noise, 7,000 RMS a part, on a carrier at 0.1 of the sample rate
+  task automatic carrier_sample();
+    real angle;
+    carrier_a = 0.85 * carrier_a + 0.527 * uniform_noise(7000.0);
+    carrier_b = 0.85 * carrier_b + 0.527 * uniform_noise(7000.0);
+    angle = 2.0 * PI * carrier_step / 10.0;
+    carrier_step = (carrier_step + 1) % 10;
+    sample(clip(carrier_a * $cos(angle) - carrier_b * $sin(angle), 30000),
+           clip(carrier_a * $sin(angle) + carrier_b * $cos(angle), 30000));
+  endtask
+
+  // Uniform over the disc of radius 36,000, so about one sample in six lies above the table's top
+  task automatic disc_sample();
+    real radius;
+    real angle;
+    radius = 36000.0 * $sqrt($urandom_range(1000000, 0) / 1000000.0);
+    angle = 2.0 * PI * $urandom_range(999999, 0) / 1000000.0;
+    sample(saturate16(int'(radius * $cos(angle))), saturate16(int'(radius * $sin(angle))));
+  endtask
+
+  task automatic unity_tables();
+    for (int path = 0; path < 2; path++)
+      for (int bin = 0; bin < BINS; bin++) write_word(path, bin, {16'd48334, 16'd0});
+    idle(8);
+  endtask
+
+  // Main drive alone in the loop, DACs in the normal lane order
+  task automatic main_loop(input int delay, input real gain, input real turn);
+    if (reg_dac_lanes != 0) packet(REG_WRITE, DAC_LANES, 0);
+    loop_lanes = 0;
+    loop_half = 1'b0;
+    loop_quarters = 0;
+    loop_main_only = 1'b1;
+    loop_delay = delay;
+    loop_cos = int'(gain * 32768.0 * $cos(turn));
+    loop_sin = int'(gain * 32768.0 * $sin(turn));
+  endtask
+
+  // A calibration of carrier or disc samples, polled until idle; returns CAL_RESULT, or -1.
+  // The tables are forgotten afterwards, because no model follows this update.
+  task automatic own_calibration(input bit carrier, input string label, output int result);
+    int start;
+    int done;
+    int t;
+    bit valid;
+    bit error;
+    int value;
+    result = -1;
+    for (int k = 0; k < 64; k++) begin
+      if (carrier) carrier_sample();
+      else disc_sample();
+    end
+    packet(CAL_START);
+    start = cycle;
+    if (cal_mode != CAL_RUNNING) fail("bench: CAL_START not expected to be accepted");
+    for (int k = 0; k < 512 + 64; k++) begin
+      if (carrier) carrier_sample();
+      else disc_sample();
+    end
+    poll_idle(40000, 20, done);
+    if (done < 0) return;
+    $display("%s: CAL_STATE busy %0d and idle %0d cycles after CAL_START (C = %0d)", label,
+             busy_read_cycle - start, done - 5 - start, reg_cal_delay);
+    if (done - 5 - start - reg_cal_delay > idle_after_delay)
+      idle_after_delay = done - 5 - start - reg_cal_delay;
+
+    cal_mode = CAL_IDLE;
+    cal_count = (cal_count + 1) & 'hFFFF;
+    flags = flags | 'h200;
+    forget_tables();
+    packet_unchecked(REG_READ, CAL_RESULT, 0, t);
+    status_of(t, valid, error, value);
+    if (valid && !error) begin
+      result = value;
+      cal_result = value;
+    end
+    packet_unchecked(REG_READ, CAL_PEAK, 0, t);
+    status_of(t, valid, error, value);
+    if (valid && !error) cal_peak = value;
+    packet(REG_READ, CAL_COUNT);
+    packet(REG_READ, FLAGS);
+
+    // Drives looked up during the update leave before the pending comparisons are dropped
+    idle(latency + 4);
+    tables_settled();
+  endtask
+
+  // Delay search with the loop's power on a carrier at 0.1 of the sample rate. The four filter
+  // phases then see nearly equal power, turned by 9 degrees a quarter sample, so a ranking that
+  // depends on the turn of the loop picks a wrong pair.
+  task automatic test_search_on_carrier();
+    int lags [4] = '{9, 2, 12, 6};
+    int delays [4] = '{3, 6, 2, 5};
+    int result;
+    int expected;
+    string label;
+    packet(REG_WRITE, CAL_STEP, 'hFF);
+    packet(REG_WRITE, PEAK_START, 511);
+    for (int trial = 0; trial < 4; trial++) begin
+      void'($urandom(seed * 100 + trial));
+      main_loop(delays[trial], 0.8, trial * PI / 8.0);
+      packet(REG_WRITE, CAL_DELAY, 2 * iterations + 3 + delays[trial] - lags[trial]);
+      unity_tables();
+      carrier_a = 0.0;
+      carrier_b = 0.0;
+      label = $sformatf("carrier search %0d (seed %0d, E = %0d, turn %0d/8 pi, lag %0d)",
+                        trial + 1, seed * 100 + trial, delays[trial], trial, lags[trial]);
+      own_calibration(1'b1, label, result);
+      expected = 'h8000 | lags[trial];
+      if (result != expected)
+        fail($sformatf("%s: CAL_RESULT %04h, expected %04h", label, result[15:0], expected[15:0]));
+      else
+        $display("%s: CAL_RESULT %04h, CAL_PEAK %04h", label, result[15:0], cal_peak[15:0]);
+    end
+    $display("carrier searches: CAL_STATE idle at most C + %0d cycles after CAL_START",
+             idle_after_delay);
+  endtask
+
+  // A loop that returns the main drive unchanged, with inputs above the table's top. Every error
+  // is zero up to rounding, so the gains at the top must hold through repeated calibrations.
+  task automatic test_table_top();
+    int result;
+    int gain;
+    int top_words [3][2] = '{'{0, 510}, '{0, 511}, '{1, 511}};
+    string label;
+    string word;
+    main_loop(3, 1.0, 0.0);
+    packet(REG_WRITE, CAL_STEP, 'h22);
+    packet(REG_WRITE, PEAK_START, 511);
+    packet(REG_WRITE, CAL_DELAY, 2 * iterations + 3 + 3 - 6);
+    unity_tables();
+    for (int run = 1; run <= 3; run++) begin
+      label = $sformatf("table top %0d", run);
+      own_calibration(1'b0, label, result);
+      if (result != 'h8006)
+        fail($sformatf("%s: CAL_RESULT %04h, expected 8006", label, result[15:0]));
+      read_tables_into_mirror();
+      foreach (top_words[k]) begin
+        word = $sformatf("%s: %s bin %0d gain", label, top_words[k][0] ? "peak" : "main",
+                         top_words[k][1]);
+        gain = upd_table[top_words[k][0]][top_words[k][1]][31:16];
+        if (50 * (gain - 48334) > 48334 || 50 * (48334 - gain) > 48334)
+          fail($sformatf("%s %0d, more than 2%% from 48334", word, gain));
+        else
+          $display("%s %0d", word, gain);
+      end
+    end
+    $display("table top: CAL_STATE idle at most C + %0d cycles after CAL_START", idle_after_delay);
+  endtask
+
   // RESETS
 
   // Random traffic with packets that keep the model exact
@@ -2386,8 +2570,14 @@ module pipit_dpd_tb;
     measure_latency();
     case (test_name)
       "workload": test_workload();
-      "cal_lag0": test_calibration("cal_lag0");
-      "cal_lag15": test_calibration("cal_lag15");
+      "cal_lag0": begin
+        test_calibration("cal_lag0");
+        test_table_top();
+      end
+      "cal_lag15": begin
+        test_calibration("cal_lag15");
+        test_search_on_carrier();
+      end
       "cal_half": test_half_and_constant();
       "packets": test_packets();
       "lookup": test_stream("lookup");
