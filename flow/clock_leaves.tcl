@@ -1,7 +1,9 @@
 # CLOCK LEAF NETS
 # For each part of the tree: its registers, its box, its longest leaf net and the farthest flop from a
 # leaf buffer. A leaf net whose pins span a macro stops the flow, since its wire then runs round the
-# macro or over it and breaks the clock slew limit.
+# macro or over it and breaks the clock slew limit. A box that reaches less than the macro halo into a
+# macro's corner is let pass: legalization after the tree can move a flop a few um round the corner,
+# across the edge of the band that the parts were cut by, and that wire skirts the corner in the halo.
 proc clock_leaf_report {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -13,7 +15,9 @@ proc clock_leaf_report {} {
     }
   }
 
+  set halo [expr {10 * $dbu}]                ;# the floorplan's macro halo
   set crossing {}
+  set corners {}
   set lines {}
   foreach root [$block getNets] {
     if {[$root getSigType] ne "CLOCK" || ![regexp {^clk_[a-z]+_tree_[0-9]+$|^clk_obs$|^clk_[a-z]+_output$} [$root getName]]} {
@@ -72,8 +76,13 @@ proc clock_leaf_report {} {
       }
       foreach macro $macros {
         lassign $macro name left bottom right top
-        if {$x0 < $right && $x1 > $left && $y0 < $top && $y1 > $bottom} {
+        set reach_x [expr {min($x1, $right) - max($x0, $left)}]
+        set reach_y [expr {min($y1, $top) - max($y0, $bottom)}]
+        if {min($reach_x, $reach_y) > $halo} {
           lappend crossing "[$net getName] over $name"
+        } elseif {$reach_x > 0 && $reach_y > 0} {
+          lappend corners [format "%s round the corner of %s (%.1f x %.1f um)" [$net getName] $name \
+            [expr {$reach_x / double($dbu)}] [expr {$reach_y / double($dbu)}]]
         }
       }
     }
@@ -81,6 +90,9 @@ proc clock_leaf_report {} {
       [$root getName] $registers $leaf_nets [expr {$longest / double($dbu)}] [expr {$farthest / double($dbu)}]]
   }
   puts "clock leaves:\n[join [lsort $lines] \n]"
+  foreach corner $corners {
+    puts "clock leaf $corner"
+  }
   if {[llength $crossing] > 0} {
     if {[info exists ::env(RESULTS_DIR)]} {
       write_db $::env(RESULTS_DIR)/clock_leaves_error.odb
