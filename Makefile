@@ -5,7 +5,7 @@ include flow/flow.mk
 include flow/views.mk
 include flow/lane_swap.mk
 
-.PHONY: all cases bench bench-n14 function fourstate gates scan clocks picture early ci signoff signoff-run clean \
+.PHONY: all cases bench bench-n14 function fourstate gates scan clocks reset-pulse picture early ci signoff signoff-run clean \
 	lane-swap-bench lane-swap-function lane-swap-signoff lane-swap-checks lane-swap-views lane-swap-views-commit lane-swap-picture
 
 all: function flow-place
@@ -46,6 +46,15 @@ clocks:
 	CLOCK_DB=$(CLOCK_DB) $(if $(filter 6_final.odb,$(notdir $(CLOCK_DB))), \
 		CLOCK_SPEF_SLOW=$(CLOCK_SPEF_DIR)/slow_1p08V_125C.spef CLOCK_SPEF_FAST=$(CLOCK_SPEF_DIR)/fast_1p32V_m40C.spef) \
 		scripts/clock_check.sh build/clocks/$(basename $(notdir $(CLOCK_DB))).txt
+
+# TEST-MODE RESET PULSE OF THE FINAL DATABASE (a report, on the sign-off run's slow extraction)
+reset-pulse:
+	mkdir -p build/reports
+	TIMING_DB=$(FINAL_RESULTS)/6_final.odb TIMING_SDC=$(CURDIR)/constraints/shift.sdc \
+		TIMING_SPEF=$(CLOCK_SPEF_DIR)/slow_1p08V_125C.spef FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -no_splash -exit flow/report_reset_pulse.tcl > build/reports/reset_pulse.txt 2>&1 \
+		|| { tail -5 build/reports/reset_pulse.txt; exit 1; }
+	grep -A2 "^TEST-MODE RESET PULSE" build/reports/reset_pulse.txt
 
 # LAYOUT PICTURE (needs xvfb-run)
 PICTURE_DB ?= $(FINAL_RESULTS)/6_final.odb
@@ -112,7 +121,7 @@ ci:
 # miss shows.
 signoff:
 	$(MAKE) flow-eco NUM_CORES=8
-	$(MAKE) -j1 -k views signoff-run bench-n14 fourstate gates scan clocks NUM_CORES=8 SCAN_DB=$(FINAL_RESULTS)/6_final.odb
+	$(MAKE) -j1 -k views signoff-run bench-n14 fourstate gates scan clocks reset-pulse NUM_CORES=8 SCAN_DB=$(FINAL_RESULTS)/6_final.odb
 
 signoff-run:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record
