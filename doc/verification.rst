@@ -92,7 +92,7 @@ latency measurement but the one in which the single sample leaves.
 
 The drive of a sample is not compared while its table words are unknown: for
 a bin that was never written, after a reset that may have cut a host write
-(until the bin is read back), and from the first ``CAL_STATE`` read that shows
+(until the bin is written again or read back), and from the first ``CAL_STATE`` read that shows
 the update until the calibration has ended, because the cycle of each LMS
 write is not specified. ``dac_valid`` is checked throughout. From 600 cycles
 after ``CAL_START`` until that read, the drive is compared with the tables as
@@ -151,12 +151,14 @@ unchecked before the checks above were added.
    * - drive of a sample whose bin, or next bin below 511, was never written
      - undefined (Resets)
      - ``dac_valid`` only
-   * - drive after a reset that fell in the cycles of a host write, until the
-       bin is read back
-     - the old word or the new one (Resets)
-     - ``dac_valid`` only. The bench reads the bin back at once and compares
-       the drive from then on, so only the few random samples before the
-       read-back are left out.
+   * - drive of a bin after a host write that the port took at the second
+       edge after an ``rst_smp_n`` fall, or that had not landed at a
+       test-mode pulse, until the bin is written again
+     - the whole word or none of it at the second edge (Resets), none at a
+       test-mode pulse (Test-mode reset). A write taken at the first edge
+       after the fall, or earlier, lands in all three copies (Resets).
+     - ``dac_valid`` only. The drive after a write that must land is
+       compared with the new word.
    * - drive from 600 cycles after ``CAL_START`` until ``CAL_STATE`` shows the
        update
      - Tables change only by host writes and by the update (Table update;
@@ -446,10 +448,10 @@ bench's reference. All twelve take about 5 s together at N = 10
        receive slot, with ``up_rx_slot`` high through it and falling with a
        sample in each of the first six cycles after the release (ignored
        before ``up_ready`` rises, driven from then on), and ``dac_valid`` at 0
-       from the release until that sample leaves; reset in the cycles of a
-       host write, then the read-back must be the old or the new word and the
-       lookups of that bin and the bin below must match it; reset in each
-       handshake phase (before the request, waiting for the acknowledge, in
+       from the release until that sample leaves; reset falling in the cycle
+       of a host write or in the next two, then the read-back must be the new
+       word and the lookups of that bin and the bin below must follow it;
+       reset in each handshake phase (before the request, waiting for the acknowledge, in
        every cycle from 508 to 530 after ``CAL_START`` around the acknowledge
        and the fall of the request, in the search); ``CAL_START`` in the first cycle with
        ``up_ready`` high after a reset in mid-capture, completed against the
@@ -457,6 +459,17 @@ bench's reference. All twelve take about 5 s together at N = 10
        lookups checked against it; two test-mode reset pulses between two
        edges in traffic, of ``rst_smp_n`` alone and of both resets, each
        followed by the first access and the reset values of the registers
+
+       Once every bin is written, each run sends a ``TABLE_WRITE`` to one bin
+       of each path that the port takes at the first edge after ``rst_smp_n``
+       falls. The fall comes a quarter period after the packet is presented
+       on one path and a quarter period before it on the other, the other way
+       round in the second seed. After the release the bin must read back the
+       new word with ``TABLE_READ_GAIN`` and ``TABLE_READ_PHASE``, and the
+       drives of 40 samples on that bin and the bin below must follow it. An asynchronous
+       clear of the table pin registers, as in the RTL before they were made
+       to clear synchronously (927635e), loses the write, so both seeds fail
+       with the old word read back.
      - R8, R11, S1 (case 1), S5 (case 5)
    * - ``+test=reset_obs +seed=2``
      - ``rst_obs_n`` alone with and without a calibration (traffic unchanged,

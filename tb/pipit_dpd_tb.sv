@@ -515,7 +515,8 @@ module pipit_dpd_tb;
   endtask
 
   // The outputs of the first two cycles after the fall are still those of normal operation.
-  // From the second edge the pipeline is cleared, so nothing in flight leaves.
+  // From the second edge the pipeline is cleared, so nothing in flight leaves. Host writes taken
+  // up to the first edge after the fall land in all three copies, so they stay pending.
   task automatic smp_reset_fall();
     rst_smp_n = 1'b0;
     smp_fall_edge = smp_edge;
@@ -529,7 +530,6 @@ module pipit_dpd_tb;
         status_kind[k] = S_NONE;
       end
     end
-    forget_pending_writes();
   endtask
 
   task automatic smp_reset_rise();
@@ -965,9 +965,21 @@ module pipit_dpd_tb;
       return;
     end
 
+    // A table write taken at the first edge after an rst_smp_n fall lands; one taken later may not
     if (!checks_on && accepted && packet && word_i[15:12] == TABLE_WRITE) begin
-      lookup_known[word_i[9]][word_i[8:0]] = 1'b0;
-      upd_known[word_i[9]][word_i[8:0]] = 1'b0;
+      if (t == smp_fall_edge + 1 && cal_mode == CAL_IDLE) begin
+        write_t write;
+        write.land = t + 2;
+        write.path = word_i[9];
+        write.bin = word_i[8:0];
+        write.value = {staging[15:0], word_q[15:0]};
+        pending_writes.push_back(write);
+        upd_table[write.path][write.bin] = write.value;
+        upd_known[write.path][write.bin] = 1'b1;
+      end else begin
+        lookup_known[word_i[9]][word_i[8:0]] = 1'b0;
+        upd_known[word_i[9]][word_i[8:0]] = 1'b0;
+      end
     end
     if (checks_on && accepted && packet) model_packet(t, word_i[15:0], word_q[15:0], slot);
 
@@ -2133,6 +2145,65 @@ module pipit_dpd_tb;
     end
   endtask
 
+  // Table write that the port takes at the first edge after rst_smp_n falls. The fall comes a
+  // quarter period before that edge, after the packet is presented, or with early set a quarter
+  // period after the edge before, so that the packet is presented in reset.
+  task automatic write_at_smp_reset(input int path, input bit early);
+    int bin;
+    int t;
+    int t_gain;
+    int t_phase;
+    bit valid;
+    bit error;
+    int gain;
+    int phase;
+    logic [31:0] old_value;
+    logic [31:0] value;
+    bin = $urandom_range(510, 1);
+    if (!upd_known[path][bin] || !lookup_known[0][bin - 1] || !lookup_known[1][bin - 1] ||
+        !lookup_known[0][bin] || !lookup_known[1][bin] || !lookup_known[0][bin + 1] ||
+        !lookup_known[1][bin + 1])
+      fail($sformatf("bench: words around bin %0d unknown before a write at a reset", bin));
+    old_value = upd_table[path][bin];
+    value = $urandom();
+    if (value[31:16] == old_value[31:16]) value[31:16] = ~value[31:16];
+    if (value[15:0] == old_value[15:0]) value[15:0] = ~value[15:0];
+    packet(TABLE_GAIN, 0, value[31:16]);
+    traffic(3);
+
+    if (early) begin
+      pulse_smp_reset(0.75 * period_ns, reset_length(1'b1));
+      packet(TABLE_WRITE, (path << 9) | bin, value[15:0]);
+    end else begin
+      packet(TABLE_WRITE, (path << 9) | bin, value[15:0]);
+      pulse_smp_reset(0.25 * period_ns, reset_length(1'b1));
+    end
+    t = cycle;
+    traffic(1);
+    if (smp_fall_edge != t - 1)
+      fail($sformatf("bench: write of cycle %0d, reset fell after edge %0d", t, smp_fall_edge));
+    traffic(3);
+    first_access_after_smp_reset();
+
+    packet_unchecked(TABLE_READ_GAIN, (path << 9) | bin, 0, t_gain);
+    packet_unchecked(TABLE_READ_PHASE, (path << 9) | bin, 0, t_phase);
+    status_of(t_gain, valid, error, gain);
+    if (!valid || error) fail("table read after reset refused");
+    status_of(t_phase, valid, error, phase);
+    if (!valid || error) fail("table read after reset refused");
+    if ({gain[15:0], phase[15:0]} != value)
+      fail($sformatf("bin %0d of path %0d reads %04h%04h after a write taken at the first edge after the reset fell, expected %08h (old word %08h)",
+                     bin, path, gain[15:0], phase[15:0], value, old_value));
+
+    // Samples on the bin (LIVE) and on the bin below (NEXT)
+    for (int k = 0; k < 40; k++) begin
+      int probe;
+      input_for_index((bin - (k % 2)) * 128 + $urandom_range(127, 1), probe);
+      sample(probe, 0);
+    end
+    idle(latency + 2);
+  endtask
+
   // Calibration start with plain traffic, then a reset at an offset from CAL_START
   task automatic reset_in_capture(input bit smp, input bit obs, input int offset, input bit minimum);
     int start;
@@ -2177,8 +2248,8 @@ module pipit_dpd_tb;
     packet(REG_READ, CAL_RESULT);
   endtask
 
-  // Reset in the cycle of a table write: the whole word lands or none of it, and the
-  // lookup copies agree with the read-back
+  // Reset falling in the cycle of a table write or in the next two: the word lands in all three
+  // copies, so the read-back and the lookups of the bin give the new word
   task automatic reset_during_write();
     int path;
     int bin;
@@ -2208,13 +2279,9 @@ module pipit_dpd_tb;
     if (!valid || error) fail("table read after reset refused");
     status_of(t_phase, valid, error, phase);
     if (!valid || error) fail("table read after reset refused");
-    if ({gain[15:0], phase[15:0]} != value && !(old_known && {gain[15:0], phase[15:0]} == old_value))
-      fail($sformatf("bin %0d of path %0d reads %04h%04h after a reset in its write, neither %08h nor %08h",
-                     bin, path, gain[15:0], phase[15:0], value, old_value));
-    upd_table[path][bin] = {gain[15:0], phase[15:0]};
-    upd_known[path][bin] = 1'b1;
-    lookup_table[path][bin] = {gain[15:0], phase[15:0]};
-    lookup_known[path][bin] = 1'b1;
+    if ({gain[15:0], phase[15:0]} != value)
+      fail($sformatf("bin %0d of path %0d reads %04h%04h after a reset in its write, expected %08h (old word %08h%s)",
+                     bin, path, gain[15:0], phase[15:0], value, old_value, old_known ? "" : ", unknown"));
 
     // Samples on the bin (LIVE) and on the bin below (NEXT)
     for (int k = 0; k < 40; k++) begin
@@ -2430,6 +2497,11 @@ module pipit_dpd_tb;
     int start;
     write_random_tables();
     idle(8);
+
+    // Host write taken at the first edge after the fall, on each path, with the fall before and
+    // after the packet is presented
+    for (int path = 0; path < 2; path++) write_at_smp_reset(path, path ^ (seed % 2));
+    random_activity(20);
 
     // Mid-traffic at the minimum length with both lanes exchanged, then a longer one, from random
     // activity
