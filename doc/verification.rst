@@ -526,33 +526,24 @@ Mutants
 -------
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 more in
-control logic. In run function-2 (commit 6cc0e2c, with the test-mode reset),
-the runs above catch 24 of the 30 and 17 of the 20. The check set one mutant
-of the first draw aside, because it changes only a RAM's idle pins, and
-replaced two control mutants that it proved equivalent. The bar for the first
-draw is 26 of 30, so that item stays open. The numbers below are those of
-that run.
+control logic. On the RTL of release 1.3 (commit 34add24, the draw of run
+release-1.3) the runs above catch 24 of the 30 and 17 of the 20. The check set
+one mutant of the first draw aside, because it changes only a RAM's idle pins,
+and replaced two control mutants that it proved equivalent. The bar for the
+first draw is 26 of 30, so that item stays open.
 
-The check's analysis does not settle the survivors. Its difference-tracing
-model, which lets a difference through every flop whose clock gate differs and
-through wide arithmetic, reaches a port from a start of zeros within two to
-four cycles for 1, 16 and 30 and within 12 to 25 cycles for 103 and 12, and
-gives no answer in its time for 24, 25, 106 and 108. A frame there is
-therefore not an input sequence that fails. The exact proof of each survivor
-runs under a limit of 20 CPU seconds and leaves an empty log, so it gives no
-answer. A trial of the same check with the configuration's ``patience`` at 6
-ran the proofs under the same limit, with the same verdicts, so the setting
-was not kept. We found no input sequence that
-the specification allows in which any of them changes a port, and the wider
-checks of the bench (see Unchecked cycles) hold every cycle in which they act.
+The check's analysis does not settle the survivors. The exact proof of each
+runs under a limit of 20 CPU seconds and gives no answer. We found no input
+sequence that the specification allows in which any of them changes a port,
+and the wider checks of the bench (see Unchecked cycles) hold every cycle in
+which they act.
 
 Only a failing run of the bench catches a mutant. The check reads the RTL
-with a Yosys script of its own in its build folder (``mutants/read_slang.ys``
-in run function-2), which calls ``read_slang`` with ``--ignore-assertions``
-and then ``chformal -remove``. An assertion in the RTL therefore cannot answer
-a survivor. The command's help describes the same reading (the RTL as Yosys
-reads it, without assertions), so the open item is the project's and not a
-fault of the command.
+with a Yosys script of its own in its build folder (``mutants/read_slang.ys``),
+which calls ``read_slang`` with ``--ignore-assertions`` and then ``chformal
+-remove``. An assertion in the RTL therefore cannot answer a survivor. The
+command's help describes the same reading (the RTL as Yosys reads it, without
+assertions), so the open item is the project's and not a fault of the command.
 
 .. list-table::
    :header-rows: 1
@@ -567,21 +558,20 @@ fault of the command.
        clock runs then. It differs from the design only inside a reset with
        ``up_rx_slot`` high, where it closes G_PEAK, and every flop behind
        that gate clears from the reset without a clock edge. The reset test
-       holds ``up_rx_slot`` high through a reset, and the bench now checks the
+       holds ``up_rx_slot`` high through a reset, and the bench checks the
        drive at 0 in every cycle of it and until the first sample after the
        release has left. The drive stays at 0.
-   * - 16
+   * - 15
      - G_PEAK enable stuck at 1
      - The gate closes only when the peaking drive has drained, and a cycle
        without sample enters with amplitude 0, so an open gate loads the same
-       zeros. The drive is now checked at 0 in every cycle without
-       ``dac_valid``, in slots and in resets, and shows nothing. It costs
-       power only.
+       zeros. The drive is checked at 0 in every cycle without ``dac_valid``,
+       in slots and in resets, and shows nothing. It costs power only.
    * - 30
      - lookup drain count never below 16
      - G_LOOKUP, G_MAIN and G_PEAK stay open through every receive slot. As
-       for mutant 16, the pipelines only load zeros there.
-   * - 12
+       for mutant 15, the pipelines only load zeros there.
+   * - 11
      - REC_POL write-enable flop without reset
      - A reset in the record window can make one more write of zeros into
        REC_POL at the first edge of the reset. A calibration writes all 512
@@ -592,7 +582,7 @@ fault of the command.
      - pass generator step count without reset
      - The count is replaced by zero at the start of every pass, before a
        read uses it. While idle it moves only the CAP address and the first and
-       last tags, which are ignored without a read. The drive is now compared
+       last tags, which are ignored without a read. The drive is compared
        through the search as well, and is unchanged.
    * - 24
      - ``capturing`` also true in the update
@@ -603,86 +593,72 @@ fault of the command.
        so a receive slot cannot abandon the update either. The bench sends
        every eighth table read of the update in a slot, and the update ends
        as in the model.
-   * - 103
+   * - 104
+     - main path's UPD read enable stuck at 1 (control draw)
+     - UPD then reads its last address at every edge and G_CAL stays open.
+       The read word is taken only at the edge after a host or update read,
+       whose address is then in the pins, so every result is the design's.
+       It costs power only.
+   * - 108
      - peaking rotator sample flag stuck at 1 (control draw)
      - The peaking drive's own sample flags only hold G_PEAK open, and
        ``dac_valid`` comes from the main drive. Without a sample the peaking
-       words are 0, which the new check of the drive with ``dac_valid`` low
+       words are 0, which the check of the drive with ``dac_valid`` low
        confirms.
-   * - 106
+   * - 111
      - ``busy_tail`` stuck at 0, so G_CAL closes one edge earlier after a
        calibration (control draw)
      - The last update has landed by then, and G_CAL still gets the first
        edge after the calibration. A host table read opens G_CAL itself, and
-       the reads in flight when ``BUSY`` ends, which the bench now checks,
-       return the final gains. What the second edge would clear in the
-       update pipeline is used only in an update, and the capture and search
-       of the next calibration clear it first.
-   * - 108
-     - ``clk_obs`` acknowledge flop without reset (control draw)
-     - After ``rst_obs_n`` falls the acknowledge drops one ``clk_obs`` edge
-       later than in the design. By then the ``clk_smp`` side sees its peer
-       in reset, which abandons a calibration in both, and the acknowledge
-       is low long before the peer's release crosses. The answers to
-       ``CAL_START`` near an ``rst_obs_n`` edge may be either outcome, and
-       the tests that judge them pass with the mutant.
+       the reads in flight when ``BUSY`` ends, which the bench checks, return
+       the final gains. What the second edge would clear in the update
+       pipeline is used only in an update, and the capture and search of the
+       next calibration clear it first.
 
-Mutants 1, 16 and 30 act on the regional clock gates alone, and 103 and 106
-on a gate enable alone. By the interface specification's own rule (Regional
-clock gates) the gates change nothing at the ports, so no port-level test can
-catch these mutants, and the check's proof gave no answer for them within its
-limit. The gate simulation (``make gates``) holds every gate to the edges that
-the interface specification gives, and it fails on each of them when the
-change is applied to a copy of the RTL. It catches all three gate mutants of
-the first draw. It reads the gates inside the design, which a bench of the
-check must not do, so it does not count in the check:
+Mutants 1, 15 and 30 act on the regional clock gates alone, and 104, 108 and
+111 on a gate enable alone. By the interface specification's own rule
+(Regional clock gates) the gates change nothing at the ports, so no
+port-level test can catch these mutants. The gate simulation (``make gates``)
+holds every gate to the edges that the interface specification gives, and it
+fails on each of them when the change is applied to a copy of the RTL. It
+reads the gates inside the design, which a bench of the check must not do, so
+it does not count in the check:
 
 .. list-table::
    :header-rows: 1
    :widths: 8 92
 
    * - mutant
-     - ``make gates`` on the changed copy (39,170 edges checked)
+     - ``make gates`` on the changed copy
    * - 1
      - G_PEAK wrong at 124 edges, all in reset windows with ``up_rx_slot``
-       high (from power-up to edge 5,391), where the flop loads 0
-   * - 16
-     - G_PEAK open at all 807 edges where it must be stopped
+       high, where the flop loads 0 (run function-2, 39,170 edges checked)
+   * - 15
+     - G_PEAK open at all 807 edges where it must be stopped (run function-2,
+       as its mutant 16)
    * - 30
-     - G_LOOKUP wrong at 1,224 edges, G_MAIN and G_PEAK at 796 each. A count
-       loaded with 31 instead of 15, with the decrement unchanged, is also
-       caught (G_LOOKUP at 638 edges, each drive at 210).
-   * - 103
-     - G_PEAK wrong at 796 edges
-   * - 106
+     - G_LOOKUP wrong at 1,224 edges, G_MAIN and G_PEAK at 796 each (run
+       function-2)
+   * - 104
+     - G_CAL wrong at 5,341 edges, from edge 12 to 39,204 (release 1.3's RTL)
+   * - 108
+     - G_PEAK wrong at 796 edges (run function-2, as its mutant 103)
+   * - 111
      - G_CAL stopped one edge early after the abandoned capture and after
-       the completed calibration (2 edges)
+       the completed calibration, 2 edges (run function-2, as its mutant 106)
 
-Three survivors of earlier runs are now caught. Mutant 17 (bin map sample
-flags without reset) survived every functional reset, because the clock runs
-through the minimum length and G_LOOKUP is open, so zeros fill the five
-stages. A test-mode reset pulse between two edges clears the block without a
-clock edge and leaves the mutant's flags set, and ``reset_smp`` (seed 4 in
-function-2) sees ``dac_valid`` rise where no sample is due. Mutant 0 (forwarding of a
-peaking write that landed three steps earlier, flag stuck at 1) took the
-word of a step that wrote nothing. The pattern of records described under the
-reference model catches it in ``cal_lag0``, ``cal_lag15`` and ``cal_half``.
-Mutant 9 (bit 8 of the imaginary sum inverted) shifted the sum by less than
-one step of ``CAL_PEAK`` in random cases. ``cal_constant`` catches it, with
-``CAL_PEAK`` one above the model's.
+Two mutants of this draw are caught only by tests that release 1.3 added.
+Mutant 19, the table pin registers cleared from the reset pin in functional
+mode as well, survived until ``test=reset_smp`` required a host write taken at
+the first edge after the reset's fall to land. Mutant 9, bit 8 of the
+imaginary sum inverted, is caught by ``test=cal_half``. ``cal_constant`` still
+pins that error in one direction (see Reference model).
 
-The patched copy of release 1.2 draws two of the 30 mutants in the changed
-RTL, the ``DAC_LANES`` write enable inverted (9) and a bit of the main output
-select inverted (18). The patched testbench catches both (``rx_slot``), and the
-other survivors are the six above, so the ECO's draw stands at 24 of 30 too
-(``make lane-swap-function``, 17 of 20 in control logic).
+Lane exchange
+-------------
 
-Release 1.2: lane exchange
---------------------------
-
-The lane exchange (interface specification, Lane exchange) is checked by the
-patched copy of the testbench that the ECO builds (``make lane-swap-bench``),
-which keeps every check of release 1.1 and its twelve runs. The check of each
+The testbench checks the lane exchange (interface specification, Lane
+exchange) in the runs below. The check of each
 cycle compares all four drive words with the prediction in the lane order
 that stands for that cycle: a write accepted in cycle *c* acts from cycle
 *c* + 3, and a reset clears it. In the traffic and slot tests each change of
@@ -722,16 +698,16 @@ order and *c* + 2 as the last in the old.
    * - ``test=workload``
      - no change: latency 29 and 1,000 samples per 1,000 cycles
 
-The vectors of release 1.1 still expect ``BAD_REQUEST`` for the two packets to
-0x009 in the ``packets`` stream, so the patched testbench answers those from
-its own register model, and fails if such a packet comes during a
-calibration. Regenerating the vectors with the patched model changes only
-those two status words.
+The testbench answers the two packets to 0x009 in the ``packets`` stream
+from its own register model, and fails if such a packet comes during a
+calibration. Regenerating the vectors with the model of the exchange changed
+only those two status words.
 
-Each new check was seen to fail on a broken copy of the patched RTL. The
-copies are patches in ``eco/lane_swap/faults``, applied after
-``scripts/eco_copy.sh lane_swap`` with ``patch -p1 -d build/lane_swap/src``,
-and each was run with ``make lane-swap-bench``:
+When the exchange was added as release 1.2's ECO, each new check was seen to
+fail on a broken copy of the patched RTL. The copies are patches in
+``eco/lane_swap/faults``, applied after ``scripts/eco_copy.sh lane_swap`` with
+``patch -p1 -d build/lane_swap/src``, and each was run with ``make
+lane-swap-bench`` at commit 324cb11, where ``rtl/`` is release 1.1's:
 
 .. list-table::
    :header-rows: 1
@@ -759,8 +735,8 @@ and each was run with ``make lane-swap-bench``:
      - packets and the reset runs
      - the status word of a write with bits 15:2 set
 
-The clean patched copy passes all twelve runs (design 14 of 14, bench 16 of
-16). Its mutant draw is in Mutants.
+The clean patched copy passed all twelve runs (design 14 of 14, bench 16 of
+16).
 
 Project checks
 --------------
