@@ -75,10 +75,13 @@ The targets below run on the flow's results and are not part of it.
    * - ``make fourstate``, ``make scan``, ``make clocks``
      - four-state reset simulation, flat scan shift of ``SCAN_DB``, clock-tree
        check of the final database at both corners
+   * - ``make bench-n14``, ``make reset-pulse``
+     - the carrier search with the design at N = 14; the test-mode reset
+       pulse report of the final database on sign-off's slow extraction
    * - ``make signoff``
      - ``flow-eco`` (the whole flow from a clean checkout), then ``views``,
-       the whole ``signoff run`` and the four project checks, continuing past a failure (``-k``)
-       so that every miss shows
+       the whole ``signoff run`` and the project's checks and reports,
+       continuing past a failure (``-k``) so that every miss shows
 
 Synthesis
 ---------
@@ -104,8 +107,9 @@ unit against the plan.
 Floorplan
 ---------
 
-``flow/floorplan.tcl`` sizes the core from the synthesized area before ORFS
-initializes the floorplan:
+``flow/floorplan.tcl`` sets the core to the outline that was frozen with the
+RTL, before ORFS initializes the floorplan. The outline came from the first
+synthesis:
 
 * standard cells 611,556 um2 (without ABC's buffers, run synthesis-1) and nine
   macros of 685.49 x 219.77 um (1,355,851 um2) give 1,967,407 um2
@@ -113,6 +117,10 @@ initializes the floorplan:
 * as a 1.6:1 rectangle on the row grid (0.48 x 3.78 um sites) the core is
   2,460.48 x 1,538.46 um, with 10.08 um (x) and 11.34 um (y) of die margin for
   the pins, so the die is 2,480.64 x 1,561.14 um
+
+The specification's die goals hold that outline, so the script no longer
+follows the synthesized area. Release 1.3's 628,178 um2 of cells fill it to
+52.4% at the start (run release-1.3).
 
 The macros are placed by ``flow/macros.tcl``. Every signal pin of the SRAM is
 on its south edge in R0 (all 376 pins lie at y = 0 in the LEF), so R0 faces
@@ -288,7 +296,11 @@ one on clock routes. ``flow/cts_post.tcl`` puts every root back at its place,
 splits any clock net that still has more than eight loads, sets
 ``::clock_tree_built`` and reads the SDC again (``PIPIT_SDC``), so that the
 port budgets take the tree's mean arrival. It ends with the leaf report of
-``flow/clock_leaves.tcl`` and stops when a leaf net's pins span a macro.
+``flow/clock_leaves.tcl`` and stops when a leaf net's pins span a macro. A
+leaf whose box reaches less than the 10 um macro halo into a macro's corner
+is printed and let pass: legalization after the tree can move a flop a few um
+round the corner across the band edge that the parts were cut by, and its wire
+skirts the corner in the halo (3.8 x 81.7 um in run release-1.3).
 
 Timing is repaired for setup only at this step, with a 0.25 ns margin
 (``SETUP_SLACK_MARGIN``). Extracted routes read setup about 0.5 ns worse than
@@ -388,10 +400,12 @@ routes held in the database, and every arrival came out 0.4 to 1.0 ns early
 Release 1.2: lane-exchange ECO
 ------------------------------
 
-Release 1.2 adds ``DAC_LANES`` as a functional ECO on ``eco2/6_final.odb``
-(Pipit-DPD plan, Release 1.2). Release 1.1's RTL, constraints and flow are
-untouched, so ``make flow-eco`` still builds its database; the change lives in
+Release 1.2 added ``DAC_LANES`` as a functional ECO on release 1.1's
+``eco2/6_final.odb`` (Pipit-DPD plan, Release 1.2), with the change in
 ``eco/lane_swap/`` as patches to the RTL, the model and the testbench.
+Release 1.3 takes the exchange into ``rtl/`` and builds one layout from it, so
+the ECO and its targets below run at commit 324cb11, where ``rtl/`` is
+release 1.1's. They stay in the tree outside ``make signoff`` and CI.
 
 .. list-table::
    :header-rows: 1
