@@ -417,11 +417,12 @@ synchronizer's first stage. Shift runs at 20 ns on both clocks with
 Release 1.2: lane exchange
 --------------------------
 
-Release 1.2 adds register ``DAC_LANES`` (interface specification, Lane
-exchange) as a functional ECO on release 1.1's routed database. Release 1.1's
-RTL, constraints and flow stay as they are, so that ``make`` still builds its
-database; the change is a set of patches in ``eco/lane_swap/`` that the build
-applies to a copy of the RTL, the model and the bench.
+Release 1.2 added register ``DAC_LANES`` (interface specification, Lane
+exchange) as a functional ECO on release 1.1's routed database, with the change
+as a set of patches in ``eco/lane_swap/`` that the build applied to a copy of
+the RTL, the model and the bench. Release 1.3 takes the patches into ``rtl/``,
+``model/`` and ``tb/`` and builds one layout from them, so the ECO below runs
+at commit 324cb11 and no longer in ``make signoff``.
 
 RTL change
 ~~~~~~~~~~
