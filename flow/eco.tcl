@@ -105,6 +105,16 @@ source $::env(FLOW_SCRIPTS)/macro_hold.tcl
 set ::env(HOLD_SLACK_MARGIN) 0.1
 macro_hold_repair ""
 
+# DAC PORTS IN SHIFT MODE
+# Shift mode holds every output from the registers' mean clock arrival, the DAC ports too, while the
+# functional view counts the DAC ports from the clock pin. The DAC output flops take the earliest
+# clock, so the shift hold is the tighter one there, and the functional view never sees it (dac_valid
+# -0.004 ns at fast in run release-1.3's first sign-off). The shift check is added for these ports
+# alone and repaired to a small margin, because every picosecond added there comes off the DAC
+# ports' setup at slow.
+set_output_delay {*}[at_mean_arrival clk_smp] -min 0.0 -add_delay [get_ports {dac_main_* dac_peak_* dac_valid}]
+repair_timing -hold -hold_margin 0.03 -verbose
+
 # CLOCK NETS UNCHANGED
 # The clock tree is final after its own stage. A repair that added, removed or resized a cell on a
 # clock net is a fault of the tree, to be mended where the tree is built, so the round stops here.
