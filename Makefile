@@ -116,7 +116,7 @@ ci:
 	signoff run $(CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # FULL SIGN-OFF FROM A CLEAN CHECKOUT
-# The flow to GDS with its two ECO rounds, the hand-off views, the sign-off run and the project's own
+# The flow to GDS with its three ECO rounds, the hand-off views, the sign-off run and the project's own
 # checks on the final database. Later steps still run when an earlier check fails (-k), so that every
 # miss shows.
 signoff:

@@ -40,8 +40,9 @@ so a step can be run again from the database before it.
      - detailed routing and fill (``5_route.odb``), then the final report and
        GDS (``6_final.*``)
    * - ``flow-eco``
-     - the two ECO rounds on the routed block, into the variants ``eco`` and
-       ``eco2`` (``results/.../eco2/6_final.*`` is what sign-off reads)
+     - the three ECO rounds on the routed block, into the variants ``eco``,
+       ``eco2`` and ``eco3`` (``results/.../eco3/6_final.*`` is what sign-off
+       reads)
    * - ``flow-redo-STEP``
      - one ORFS step again, e.g. ``flow-redo-3_3_place_gp``
    * - ``flow-clock``
@@ -68,7 +69,7 @@ The targets below run on the flow's results and are not part of it.
    * - target
      - does
    * - ``make views``
-     - the hand-off views from ``eco2/6_final.odb`` into ``build/views``
+     - the hand-off views from ``eco3/6_final.odb`` into ``build/views``
        (integration notes, Hand-off views)
    * - ``make gates``
      - the regional gate simulation on the RTL (Icarus)
@@ -360,10 +361,15 @@ ECO
 
 The flow's repair works on estimated parasitics, and the extraction finds long
 nets that it has not seen, such as cells that the placer put across a macro
-row from their loads. ``make flow-eco`` runs ``flow/eco.tcl`` twice on the
-routed database, each round on the result of the one before (``base`` to
-``eco``, then ``eco`` to ``eco2``), and ORFS then writes each variant's final
-report, database and GDS. Sign-off reads ``eco2``.
+row from their loads. ``make flow-eco`` runs ``flow/eco.tcl`` three times on
+the routed database, each round on the result of the one before (``base`` to
+``eco``, ``eco`` to ``eco2``, then ``eco2`` to ``eco3``), and ORFS then writes
+each variant's final report, database and GDS. Sign-off reads ``eco3``. Each
+round routes every net again, which moves a few nets that the round did not
+repair, so each later round mends what the one before moved. In run
+release-1.3 the second round's route left one SRAM address net 2% over its
+slew limit (``u_rec_iq`` ``B_ADDR[6]``, 0.607 ns against 0.595 ns at slow),
+and the third round buffered it.
 
 Each round:
 
@@ -375,6 +381,11 @@ Each round:
   beside the driver of every signal net still over a limit
 * repairs setup with a 0.2 ns margin, then hold with 0.1 ns, and then the
   macro inputs
+* adds the shift mode's output hold to the DAC ports and repairs it to
+  0.03 ns: shift mode counts every output from the registers' mean clock
+  arrival, the functional view counts the DAC ports from the clock pin, and
+  the DAC output flops take the earliest clock, so no other step sees it
+  (``dac_valid`` -0.004 ns at fast in run release-1.3's first sign-off)
 * stops if any clock net has gained, lost or changed a pin or a tree cell,
   since the tree is final after its own step
 * locks every cell whose master is unchanged while the new and resized ones

@@ -6,7 +6,7 @@ NUM_CORES ?= 4
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
 	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/pipit_dpd/base
-FINAL_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/pipit_dpd/eco2
+FINAL_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/pipit_dpd/eco3
 LOGS = $(WORK_HOME)/logs/ihp-sg13g2/pipit_dpd/base
 
 .PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-cts flow-grt flow-route flow-final flow-eco flow-clock flow-check flow-ci flow-timing flow-clean
@@ -36,15 +36,16 @@ flow-route: flow-grt
 flow-final: flow-route
 	$(ORFS) finish
 
-# ECO on the routed database, in two rounds: each repairs against the extraction of the one before,
-# routes again, and writes the fill stage of its own variant (eco, then eco2), whose report and GDS the
-# flow then makes. The second round mends what the first round's routing moved.
+# ECO on the routed database, in three rounds: each repairs against the extraction of the one before,
+# routes again, and writes the fill stage of its own variant (eco, eco2, eco3), whose report and GDS the
+# flow then makes. Each later round mends what the round before it moved by routing every net again: in
+# run release-1.3 the second round's route left one SRAM address pin 2% over its slew limit.
 VARIANTS = $(WORK_HOME)/results/ihp-sg13g2/pipit_dpd
 
 ECO_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,eco.tcl macro_hold.tcl fastroute.tcl global_route_pre.tcl spef_scale.awk) \
 	$(PROJECT_DIR)/constraints/func.sdc
 
-flow-eco: flow-final $(VARIANTS)/eco2/6_final.odb
+flow-eco: flow-final $(VARIANTS)/eco3/6_final.odb
 
 # A round is made again only when its input database or the ECO's scripts change
 $(VARIANTS)/eco/6_final.odb: $(VARIANTS)/base/6_final.odb $(ECO_SCRIPTS)
@@ -52,6 +53,9 @@ $(VARIANTS)/eco/6_final.odb: $(VARIANTS)/base/6_final.odb $(ECO_SCRIPTS)
 
 $(VARIANTS)/eco2/6_final.odb: $(VARIANTS)/eco/6_final.odb $(ECO_SCRIPTS)
 	$(MAKE) -f $(PROJECT_DIR)/flow/flow.mk flow-redo-eco ECO_FROM=eco ECO_VARIANT=eco2
+
+$(VARIANTS)/eco3/6_final.odb: $(VARIANTS)/eco2/6_final.odb $(ECO_SCRIPTS)
+	$(MAKE) -f $(PROJECT_DIR)/flow/flow.mk flow-redo-eco ECO_FROM=eco2 ECO_VARIANT=eco3
 
 ECO_FROM ?= base
 ECO_VARIANT ?= eco

@@ -8,8 +8,8 @@ size_ratio = 0.75
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/pipit_dpd/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/pipit_dpd/eco2/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/pipit_dpd/eco2/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/pipit_dpd/eco3/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/pipit_dpd/eco3/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
