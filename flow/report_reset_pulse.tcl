@@ -60,9 +60,14 @@ set tables {}
 puts "TEST-MODE RESET PULSE, slow corner (ns)"
 sta::worst_slack -max
 foreach port {rst_smp_n rst_obs_n} {
-  set loads [get_pins -of_objects [get_nets $port] -filter "direction == input"]
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets $port] -filter "direction == input"] {
+    if {![string match sg13g2_antenna* [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]]} {
+      lappend loads $pin
+    }
+  }
   if {[llength $loads] != 1} {
-    utl::error FLW 83 "$port drives [llength $loads] pins, not its one input buffer"
+    utl::error FLW 83 "$port drives [llength $loads] pins besides antenna diodes, not its one input buffer"
   }
   set port_fall [get_property $loads arrival_max_fall]
   set port_rise [get_property $loads arrival_max_rise]
