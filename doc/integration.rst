@@ -90,7 +90,9 @@ place.
        and 1,264.32
 
 There are 178 signal pins: 56 on the west edge, 69 on the east, 35 on the
-south and 18 on the north.
+south and 18 on the north. The abstract LEF of release 1.3 (run release-1.3)
+holds them unchanged, with the same outline and every pin on the same edge and
+layer, with the same shape and at the same position as in the table.
 
 Supply pins
 -----------
@@ -125,7 +127,8 @@ macros' Metal5 straps by via stacks. The nets are ``VDD`` and ``VSS``.
      - 32
      - y = 11.12 to 1,550.43 um
 
-VDD and VSS straps alternate every 37.8 um. In run final-2 the grid also held
+VDD and VSS straps alternate every 37.8 um. The abstract LEF of run
+release-1.3 holds the same straps as the table. In run final-2 the grid also held
 one more VDD strap in the 60 um middle macro channel, at x = 1,470.06 to
 1,474.06 um, in four pieces between the macro rows. The floorplan with the
 100 um middle channel has no such strap, so the 32 ``VDD`` and 33 ``VSS``
@@ -215,8 +218,8 @@ Clocks
    * - pin
      - west edge, Metal3, y = 780.78 um
      - south edge, Metal2, x = 276.96 um
-   * - pin capacitance, slow Liberty view (run release-2)
-     - 0.034 pF
+   * - pin capacitance, slow Liberty view (run release-1.3)
+     - 0.032 pF
      - 0.051 pF
    * - functional period
      - 8.138 ns (122.88 MHz)
@@ -231,19 +234,19 @@ Clocks
    * - insertion delay limit, slow corner
      - 2.7 ns
      - 2.7 ns
-   * - insertion delay, routed, slow corner (run release-2)
-     - 2.363 ns
-     - 0.695 ns
-   * - insertion delay, routed, fast corner (run release-2)
+   * - insertion delay, routed, slow corner (run release-1.3)
+     - 2.360 ns
+     - 0.691 ns
+   * - insertion delay, routed, fast corner (run release-1.3)
      - 1.066 ns
-     - 0.308 ns
-   * - mean register arrival, slow / typical / fast (run release-2)
-     - 2.02 / 1.31 / 0.90 ns
+     - 0.304 ns
+   * - mean register arrival, slow / typical / fast (run release-1.3)
+     - 2.05 / 1.33 / 0.91 ns
      - 0.64 / 0.41 / 0.28 ns
    * - clock tree path of the Liberty views, slow / typical / fast
-       (run release-2)
-     - 1.23 to 2.12 / 0.79 to 1.38 / 0.55 to 0.96 ns
-     - 0.38 to 0.55 / 0.25 to 0.36 / 0.18 to 0.25 ns
+       (run release-1.3)
+     - 1.22 to 2.13 / 0.79 to 1.39 / 0.55 to 0.96 ns
+     - 0.38 to 0.54 / 0.25 to 0.36 / 0.18 to 0.25 ns
    * - gating
      - four regional gates and an ungated control branch
      - none
@@ -251,9 +254,11 @@ Clocks
 The insertion delays are those of the project's clock check (``make
 clocks``) on sign-off's extraction. The mean register arrival is the one that
 the port budgets count from, as sign-off measured it: the arrival of the
-register that sign-off takes as nearest the mean and names as its reference. The clock tree path is
-the range that each Liberty view gives its clock pin (``min_clock_tree_path``
-to ``max_clock_tree_path``).
+register that sign-off takes as nearest the mean and names as its reference.
+In run release-1.3 sign-off names a different register at each corner, and
+each lies within 1 ps of the mean of the 4,913 ``clk_smp`` or 59 ``clk_obs``
+registers. The clock tree path is the range that each Liberty view gives its
+clock pin (``min_clock_tree_path`` to ``max_clock_tree_path``).
 
 ``clk_smp`` enters at the middle of the west edge, where the block's trunk
 starts along the mid-height channel. ``clk_obs`` enters on the south edge
@@ -281,7 +286,7 @@ block's registers see it at about the same time as the chip's. The budgets of
 the ``up_``, ``fb_`` and ``scan_`` ports count from that mean arrival, so they
 hold as written only with this balance. A tree that treats the pin as a
 register clock pin with no delay behind it leaves the block's registers late
-by the mean arrival (2.02 ns at slow and 0.90 ns at fast in run release-2). The
+by the mean arrival (2.05 ns at slow and 0.91 ns at fast in run release-1.3). The
 chip's side of every path out of those ports then loses that time. Every path
 into them gains it for setup and needs it as minimum delay for hold. The chip's
 timing with the Liberty views shows either case. The ``dac_``
@@ -478,42 +483,42 @@ outside the chains.
      - clock
      - ``scan_in`` x (um)
      - ``scan_out`` x (um)
-     - flops (release 1.1; release 1.2 where it differs)
+     - flops (release 1.3)
    * - 0
      - ``clk_smp``
      - 185.76
      - 190.08
-     - 684
+     - 701
    * - 1
      - ``clk_smp``
      - 537.12
      - 541.44
-     - 684
+     - 702
    * - 2
      - ``clk_smp``
      - 888.96
      - 892.80
-     - 684; 686 in releases 1.2 and 1.2.1
+     - 702
    * - 3
      - ``clk_smp``
      - 1,240.32
      - 1,244.64
-     - 684
+     - 702
    * - 4
      - ``clk_smp``
      - 1,591.68
      - 1,596.00
-     - 684
+     - 702
    * - 5
      - ``clk_smp``
      - 1,943.52
      - 1,947.36
-     - 684
+     - 702
    * - 6
      - ``clk_smp``
      - 2,294.88
      - 2,299.20
-     - 685
+     - 702
    * - 7
      - ``clk_obs``
      - 49.92
@@ -522,15 +527,12 @@ outside the chains.
 
 ``flow/scan_stitch.tcl`` sorts the ``clk_smp`` flops by x and gives each of
 chains 0 to 6 an equal share, so every chain holds the count divided by seven,
-rounded down or up. Runs release-1 and release-2 stitch 4,789 ``clk_smp`` flops, which
-gives chain 6 685 flops, and ``make scan`` on each final database returned each
-chain's pattern after exactly its length. Release 1.2's ECO enters its two
-``DAC_LANES`` flops into chain 2, each just ahead of its nearest scan flop
-(``u_control/u_config/stage_path[1]`` and ``u_control/peak_write_word[14]``),
-so chain 2 holds 686 flops and the block 4,850 scan flops; ``make
-lane-swap-checks`` shifted every chain of the ECO database (run lane-swap-2).
-The tester's shift length is that of the longest chain: 685 cycles for
-release 1.1 and 686 for releases 1.2 and 1.2.1 (run release-1.2.1 shifted every chain of its ECO database again).
+rounded down or up. Run release-1.3 stitches 4,913 ``clk_smp`` flops, which
+gives chain 0 701 flops and chains 1 to 6 702 each, and the block holds 4,972
+scan flops. ``make scan`` on the final database (``eco3/6_final.odb``) shifted
+every chain and returned each chain's pattern after exactly its length. The
+tester's shift length is that of the longest chain, 702 cycles for release 1.3
+against 686 for releases 1.2 and 1.2.1.
 
 .. list-table::
    :header-rows: 1
@@ -633,10 +635,13 @@ ideal supply.
    * - figure
      - ``VDD``
      - ``VSS``
-   * - feed points, floorplan with the 100 um middle channel (runs release-1 and release-2)
+   * - feed points, floorplan with the 100 um middle channel (runs release-1, release-2 and release-1.3)
      - 672
      - 660
-   * - static IR drop, final layout (run release-2, 107.1 mW)
+   * - static IR drop, final layout (run release-1.3, 108.7 mW)
+     - 0.13% (1.55 mV)
+     - 0.11% (1.38 mV)
+   * - static IR drop, final layout of run release-2 (107.1 mW)
      - 0.11% (1.31 mV)
      - 0.10% (1.18 mV)
    * - static IR drop, final layout of run release-1 (117.5 mW)
@@ -654,8 +659,13 @@ database and writes ``signoff/pipit_dpd.power.toml``, which the sign-off IR
 check reads. The drop was measured by that check at the typical corner
 (1.20 V, 25 C), with the workload power given under Power. In run final-2
 the worst points lay among the clock buffers of the drive column and the
-lookup band; in run release-2 the worst points were a hold buffer of the records (``VDD``, at 1,529 x 665.6 um) and the trunk buffer ``clock_trunk_2`` (``VSS``, at 1,416.2 x 782.8 um), and the points were not examined further. The first routed layout named 697 nets exactly like an instance,
-so its checks read a copy with those names changed.
+lookup band. In run release-1.3 the worst ``VDD`` point lies in the peaking
+drive column at the east edge (about 2,435 x 469 um, beside the leaf buffer
+``clock_peak_tree_2_level_0_8`` and the peaking rotator's cells), and the worst
+``VSS`` point in the middle channel (1,526.1 x 608.9 um, at a buffer of the
+peaking interpolator). The points were not examined further. The first
+routed layout named 697 nets exactly like an instance, so its checks read a
+copy with those names changed.
 
 On the first routed layout the figure hardly depended on the chip's pitch.
 With TopMetal2 straps four times as far apart (302.4 um, 196 feed points on
@@ -666,15 +676,15 @@ The drops of the two levels add. The chip's share runs from its pads through
 its grid and TopVia2 to the feed points, and includes the spread between the
 feed points of one instance, which the block's analysis takes as zero. The
 chip's share and the block's 3% together must fit the SoC's supply budget on
-each rail. Each instance draws about 89 mA at the workload (107.1 mW at
-1.20 V in run release-2, an estimate, see Power), spread over its feed
-points, so the two instances draw about 178 mA.
+each rail. Each instance draws about 91 mA at the workload (108.7 mW at
+1.20 V in run release-1.3, an estimate, see Power), spread over its feed
+points, so the two instances draw about 181 mA.
 
 Power
 -----
 
-The figures are those of the sign-off power check in run release-2, and all of
-them are estimates. They rest on the typical corner alone (1.20 V, 25 C), with
+The figures are those of the sign-off power check in run release-1.3, and all
+of them are estimates. They rest on the typical corner alone (1.20 V, 25 C), with
 the typical extraction of the routed block, and the SRAMs' share comes from
 the kit's typical Liberty model of the macro. The activity is that of the
 testbench run ``+test=workload`` on the routed block's netlist, over the whole run
@@ -689,9 +699,9 @@ is left out. Nothing was computed at the slow or fast corner.
    * - part
      - power, one instance
    * - registers
-     - 37.2 mW
+     - 37.8 mW
    * - clock network (tree buffers, gates, delay stages)
-     - 25.9 mW
+     - 26.9 mW
    * - SRAMs
      - 24.8 mW
    * - combinational logic
@@ -699,40 +709,49 @@ is left out. Nothing was computed at the slow or fast corner.
    * - leakage (part of each line above)
      - 0.014 mW
    * - total
-     - 107.1 mW (about 89 mA at 1.20 V)
+     - 108.7 mW (about 91 mA at 1.20 V)
 
 The parts are summed from sign-off's power of each instance: the clock
 network is every cell of the trunk, hubs, part trees and macro spurs, the
-tree builder's ``clk_obs`` cells and the four gates. Run release-1 gave
-117.5 mW, 36.0 mW of it in its clock network. Two instances at the same
-workload draw about 214 mW. No figure was taken for
+tree builder's ``clk_obs`` cells and the four gates, 1,101 cells in all. Run
+release-2 (releases 1.1 to 1.2.1) gave 107.1 mW, 25.9 mW of it in its clock
+network, and run release-1 gave 117.5 mW. Two instances at the same workload
+draw about 217 mW. No figure was taken for
 an idle block or a long receive slot, in which the regional gates stop.
 
 Hand-off views
 --------------
 
-The hand-off views are those of release 1.2.1, the lane-exchange ECO database
-(``results/.../lane_swap/6_final.odb``). ``make lane-swap-views`` writes them
-into ``build/views/lane_swap``, and ``make views`` writes release 1.1's from
-``eco2/6_final.odb`` into ``build/views``, one target for each view
+The hand-off views are those of release 1.3, written from the final database
+of the third ECO round (``results/.../eco3/6_final.odb``, run release-1.3).
+``make views`` writes them into ``build/views``, one target for each view
 (``view-gds``, ``view-lef``, ``view-lib``, ``view-netlist``, ``view-spef``,
-``view-sdc``). ``VIEWS_DIR`` moves the output folder. The Liberty views are
-committed, release 1.2.1's in ``views/`` and release 1.1's in
-``views/release-1.1``, and each sign-off configuration compares them with a
-fresh build. The ECO changes no pin and no port's logic.
+``view-sdc``), and ``VIEWS_DIR`` moves the output folder. The Liberty views are
+committed in ``views/`` by ``make views-commit``, and sign-off compares them
+with a fresh build. The views of earlier releases stay in the history at
+commit 324cb11, release 1.2.1's in ``views/`` and release 1.1's in
+``views/release-1.1``.
 
-For the integrator, release 1.2.1 changes the views and not the function:
-the registers, ``DAC_LANES`` and the scan chains are those of release 1.2.
-Its ECO routes only the nets that it changes and holds every other wire of
-release 1.1, clock routes included (Implementation flow, Release 1.2), so the
-Liberty views differ from release 1.2's, which came from a database whose
-every net had been routed again; the chip must time with release 1.2.1's
-views. In run lane-swap-3 the LEF of the ECO database was byte for byte
-release 1.1's, and both SDC views differed from release 1.1's only in the
-reference register of the clock-relative port delays (``u_vector/y[158]`` in
-place of ``u_vector/y[159]``), because the two new flops move the mean register
-clock arrival that picks it from 2.020 to 2.021 ns at slow; every delay value
-is the same.
+For the integrator, release 1.3 changes the calibration function and every
+view:
+
+* The delay search ranks each lag and phase by re^2 + im^2, and ``CAL_PEAK``
+  reads min(magnitude >> 48, 0xFFFF) (interface specification, Delay search).
+* The table update saturates the feedback's index as it does the record's
+  (interface specification, Table update).
+* A host table write whose packet is taken at the first ``clk_smp`` edge after
+  ``rst_smp_n`` falls lands in all three copies (interface specification,
+  Resets).
+* The layout is new, placed and routed again from the RTL with the same
+  outline. The pins are those of release 1.2.1 (Signal pins and Supply pins
+  above), and the GDS, LEF, Liberty, netlist, SPEF and SDC views are all new.
+  The chip must time with release 1.3's views.
+
+The port budgets and their constraints are those of release 1.2.1. The SDC
+views name new reference registers (``u_control/u_lms/peak_landed_word[24]``
+for ``clk_smp`` and ``u_control/u_capture/cap_data[27]`` for ``clk_obs``),
+with a mean register arrival of 2.053 ns at slow in place of 2.021 ns. The
+scan chains are stitched again and are longer (Scan).
 
 .. list-table::
    :header-rows: 1

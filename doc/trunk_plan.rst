@@ -563,3 +563,81 @@ skew 0.247 ns. ``flow/report_macro_clocks.tcl`` measured every macro clock
 pin on the same database and extraction, one session a corner: each is within
 1 ps of the table in Macro clocks above, so that table holds for the ECO
 database.
+
+Release 1.3
+-----------
+
+Release 1.3 is a new place and route from the RTL. The same flow
+(``flow/trunk.tcl``, the part trees and ``flow/clock_balance.tcl``) built the
+tree again on the new netlist. ``make clocks`` on the final database
+(``eco3/6_final.odb``, run release-1.3), with the sign-off run's extraction,
+passes every limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - slow (ns)
+     - fast (ns)
+     - limit
+   * - insertion delay, ``clk_smp``
+     - 2.360
+     - 1.066
+     - 2.7 at slow
+   * - insertion delay, ``clk_obs``
+     - 0.691
+     - 0.304
+     - 2.7 at slow
+   * - skew across ``clk_smp`` (4,913 flops)
+     - 0.558 (1.802 to 2.360)
+     - 0.259 (0.807 to 1.066)
+     - 0.7
+   * - skew under G_CAL
+     - 0.252
+     - 0.121
+     - 0.5
+   * - skew under G_LOOKUP
+     - 0.248
+     - 0.128
+     - 0.5
+   * - skew under G_MAIN
+     - 0.410
+     - 0.211
+     - 0.5
+   * - skew under G_PEAK
+     - 0.433
+     - 0.221
+     - 0.5
+   * - skew in ``clk_obs``
+     - 0.013
+     - 0.014
+     - 0.5
+   * - G_CAL clock pin against the plan
+     - 0.375 (+0.025)
+     - 0.164 (+0.003)
+     - plan +/- 0.15
+   * - G_LOOKUP clock pin against the plan
+     - 0.569 (+0.069)
+     - 0.257 (+0.027)
+     - plan +/- 0.15
+   * - G_MAIN and G_PEAK clock pins against the plan
+     - 0.740 (+0.090)
+     - 0.345 (+0.046)
+     - plan +/- 0.15
+
+The gated share is 93.7% (4,604 of 4,913 ``clk_smp`` flops) against the 85%
+target. Most of the skew under G_MAIN and G_PEAK lies between the DAC output
+flops and the rest, as planned. Without the output flops it is 0.139 and
+0.222 ns at slow. With the macro pins the report lines read 0.842 ns across
+``clk_smp``, 0.822 ns under G_CAL and 0.828 ns under G_LOOKUP at slow (0.394,
+0.360 and 0.370 ns at fast).
+
+``flow/report_macro_clocks.tcl`` measured every macro clock pin of the same
+database with the sign-off run's extraction and ``constraints/func.sdc``, one
+OpenROAD session a corner. Every pin lies within 0.020 ns of the table in
+Macro clocks above. The largest difference is at port B of M_LIVE and
+M_NEXT, 0.020 ns earlier at slow (1.508 and 1.503 ns), and at fast it is
+port A and B of M_UPD, 0.012 ns later (0.782 ns). Port A of both LIVE macros
+and of M_NEXT still arrives with the registers (2.057, 2.144 and 2.052 ns at
+slow). The macro path slacks of that table were not measured again.
