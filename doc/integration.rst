@@ -558,7 +558,9 @@ clock gate through a buffer tree inside the block. ``scan_mode`` selects the
 port reset in place of the synchronized one. The chip holds both static in
 each mode, and its case analysis on them selects the arcs of the Liberty
 views. Only these two modes are constrained. A capture with ``scan_en`` at 0
-and ``scan_mode`` at 1 has no timing of its own in the block's views.
+and ``scan_mode`` at 1 has no timing of its own in the block's views. With
+``scan_mode`` at 1 a reset pulse at either port must stay low for at least
+1 ns (interface specification, Test-mode reset).
 
 SRAM test pins
 --------------
