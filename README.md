@@ -34,7 +34,25 @@ frozen with the RTL. Figures are from run `release-1.3` (make's flow, views, `si
 project's checks in the working build folder, 8 threads, at commit @COMMIT@); runs/release-1.3.rst has
 the record. Slow is 1.08 V and 125 C, typical 1.2 V and 25 C, fast 1.32 V and -40 C.
 
-@TABLE@
+| target | specification | measured | result |
+|---|---|---|---|
+| function | the interface specification, with `DAC_LANES` | bench 16 of 16; carrier search also at N = 14 | met |
+| throughput, latency | 1000 samples per 1000 cycles; at most 38 cycles | 1000; 29 (N = 10) | met |
+| calibration time | idle at most C + 34,000 cycles after `CAL_START` | C + 33,402 at most in the bench | met |
+| size | about 33,000 cells; bar 49,500 | @SIZE@ synthesized | met the bar |
+| outline | die 2,480.64 x 1,561.14 um | 3,872,630 um2 (core 2,460.48 x 1,538.46) | met |
+| mutants, all / control | 85% / 70% | 80% / 85% (24 of 30, 17 of 20) | all-module draw open |
+| coverage, lines / branches | 90% | @COVERAGE@ | met |
+| setup, sign-off | no negative slack | +0.091 ns at slow (`dac_peak_q[4]`) | met |
+| port budgets | every input and output | met, `dac_valid` included | met |
+| hold, sign-off | no negative slack | +0.099 ns at fast in func, +0.032 ns at fast in shift (`dac_valid`) | met |
+| slew, capacitance, fanout; clock slew | kit limits; 150 ps at typical | no pin over at any corner; no clock pin over | met |
+| insertion delay | at most 2.7 ns each clock | clk_smp 2.360 slow, 1.066 fast; clk_obs 0.691, 0.304 | met |
+| skew across clk_smp / under each gate / clk_obs, over register clock pins | 0.7 / 0.5 / 0.5 ns | 0.558 / G_CAL 0.252, G_LOOKUP 0.248, G_MAIN 0.410, G_PEAK 0.433 / 0.013 at slow; 0.259 / at most 0.221 / 0.014 at fast | met |
+| gate arrivals, gated share | within 150 ps of the trunk plan; 85% | +0.025 to +0.090 ns slow, +0.003 to +0.046 ns fast; 93.7% (4,604 of 4,913) | met |
+| static IR drop, power | at most 3% per rail; reported | VDD 0.13% (1.55 mV), VSS 0.11% (1.38 mV); 108.7 mW at typical (bench `test=workload` activity; estimate, typical SRAM model) | met |
+| DRC, LVS, antenna, routing | clean | @DRC@ | @DRCRES@ |
+| test-mode reset pulse | a minimum length in the specification | at least 1 ns (0.88 ns needed at `rst_smp_n`, 0.54 ns at `rst_obs_n`, `make reset-pulse`) | stated |
 
 @VERDICT@
 
