@@ -7,12 +7,12 @@ of the kit. Signals use Metal1 to Metal5, the supply pins are TopMetal1
 straps, and TopMetal2 is left entirely to the chip.
 
 The block is not signed off yet. Each figure below names the run that gave
-it, and those that follow the layout (insertion delay, IR drop, power) will be
-replaced by the final database's. The outline and the supply straps are read
-from the floorplan database (``2_4_floorplan_pdn.odb``), the signal pins from
-the placed database (``3_place.odb``). The function at the ports is specified
-in the interface specification, and the port budgets and the floorplan in the
-plan.
+it, and those that follow the layout (clock arrivals, IR drop, power) are
+those of release 1.3's final database (run release-1.3). The outline and the
+supply straps are read from the floorplan database (``2_4_floorplan_pdn.odb``),
+the signal pins from the placed database (``3_place.odb``). The function at
+the ports is specified in the interface specification, and the port budgets
+and the floorplan in the plan.
 
 Outline
 -------
@@ -441,8 +441,8 @@ interface specification (Registers). Bit 0 exchanges the words on
 ``dac_main_i`` and ``dac_main_q``, and bit 1 those on ``dac_peak_i`` and
 ``dac_peak_q``. The chip sets each of its two instances on its own, so each
 instance can match the lane order of its DACs, and the routing from the
-block's pins to the DACs need not cross over. With both bits at 0 the block
-behaves as release 1.1 at every port, except that a ``REG_READ`` or
+block's pins to the DACs need not cross over. With both bits at 0 the DAC
+ports carry each drive's I and Q words as release 1.1 did. A ``REG_READ`` or
 ``REG_WRITE`` of 0x009 is accepted (release 1.1 refused it with
 ``BAD_REQUEST``), so software can tell the releases apart by that read. The
 exchange changes no pin, no port timing and no view other than the netlist,
@@ -637,18 +637,12 @@ ideal supply.
    * - figure
      - ``VDD``
      - ``VSS``
-   * - feed points, floorplan with the 100 um middle channel (runs release-1, release-2 and release-1.3)
+   * - feed points, floorplan with the 100 um middle channel (run release-1.3)
      - 672
      - 660
    * - static IR drop, final layout (run release-1.3, 108.7 mW)
      - 0.13% (1.55 mV)
      - 0.11% (1.38 mV)
-   * - static IR drop, final layout of run release-2 (107.1 mW)
-     - 0.11% (1.31 mV)
-     - 0.10% (1.18 mV)
-   * - static IR drop, final layout of run release-1 (117.5 mW)
-     - 0.19% (2.26 mV)
-     - 0.15% (1.81 mV)
    * - static IR drop, layout of run final-2 (60 um middle channel, 684 ``VDD`` points)
      - 0.28% (3.41 mV)
      - 0.14% (1.67 mV)
@@ -715,11 +709,9 @@ is left out. Nothing was computed at the slow or fast corner.
 
 The parts are summed from sign-off's power of each instance: the clock
 network is every cell of the trunk, hubs, part trees and macro spurs, the
-tree builder's ``clk_obs`` cells and the four gates, 1,101 cells in all. Run
-release-2 (releases 1.1 to 1.2.1) gave 107.1 mW, 25.9 mW of it in its clock
-network, and run release-1 gave 117.5 mW. Two instances at the same workload
-draw about 217 mW. No figure was taken for
-an idle block or a long receive slot, in which the regional gates stop.
+tree builder's ``clk_obs`` cells and the four gates, 1,101 cells in all. Two
+instances at the same workload draw about 217 mW. No figure was taken for an
+idle block or a long receive slot, in which the regional gates stop.
 
 Hand-off views
 --------------

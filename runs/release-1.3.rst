@@ -6,7 +6,7 @@ untimed. We mended each cause in the RTL, the model and the interface specificat
 layout from the RTL, which now holds the lane exchange as well, rather than a third ECO on top of
 release 1.1's database. The run is ``make flow-eco``, ``make views``, ``make views-commit``, ``signoff
 run --record`` and the project's checks in the working build folder, 8 threads, RTL at d1895e5 and the
-flow of commit @FLOWCOMMIT@. It was not repeated from a clean checkout.
+flow of commit c36c51c. It was not repeated from a clean checkout.
 
 Causes and fixes
 ----------------
@@ -115,7 +115,8 @@ flow saw.
 Sign-off
 --------
 
-``signoff run signoff/pipit_dpd.toml -j 8 --record`` on ``eco3``: @VERDICT@
+``signoff run signoff/pipit_dpd.toml -j 8 --record`` on ``eco3``, in 1,696 s with DRC: **SIGNOFF OPEN**, 29 checks
+passed; open: the mutant draw (24 of 30, control 17 of 20), under its row in signoff/pending.
 
 .. code-block:: text
 
@@ -123,7 +124,11 @@ Sign-off
    hold/func/fast          +0.099 ns (u_rec_pol B_ADDR[2] from u_control/u_records/read_address_pin[2])
    hold/shift/fast         +0.032 ns (dac_valid from u_main_drive/u_port/drive_valid)
    electrical              every slew, capacitance and fanout limit met at all corners
-@FIGURES@
+   coverage                lines 100% (922 of 922), branches 99.7% (329 of 330)
+   power                   108.7 mW at typical (test=workload)
+   ir                      VDD 0.129% (1.55 mV), VSS 0.115% (1.38 mV)
+   size                    46,556 cells, buffers and ties aside (bar 49,500); synth_cells 49,129
+   drc, lvs, antenna, routing, crossings, equiv, gatesim, clocks   PASS
 
 The synchronous clear of the table pin registers is a data path of the slack check. The same
 extraction in OpenROAD, from ``u_reset_smp/second_stage`` to the 104 D pins of those registers,
@@ -181,7 +186,12 @@ Against release 1.2.1
    * - scan chains, clk_smp
      - 684 to 686 flops
      - 701 and 702 flops
-@COMPARE@
+   * - power, typical
+     - 107.24 mW
+     - 108.71 mW
+   * - cell area
+     - 797,719 um2
+     - 816,863 um2
 
 Noticed and left alone
 ----------------------

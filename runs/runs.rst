@@ -151,3 +151,12 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 0
      - clean
      - 797,719
+   * - release-1.3
+     - RTL d1895e5, flow c36c51c, views d992a54
+     - calibration fixes in the RTL with the lane exchange, one layout from RTL with three ECO rounds; whole sign-off, project checks
+     - +0.091
+     - 0.00
+     - +0.099 fast (func), +0.032 fast (shift)
+     - 0
+     - clean
+     - 816,863

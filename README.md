@@ -28,10 +28,10 @@ times the reset's clear at the table macros' pins, which nothing timed before:
   functional mode, an ordinary path that sign-off times for setup and hold, so a host write taken at the
   first edge after `rst_smp_n` falls lands in all three copies (Resets)
 
-The RTL holds the lane exchange itself, and the layout is one place and route from it: the flow, its two
+The RTL holds the lane exchange itself, and the layout is one place and route from it: the flow, its three
 ECO rounds, the hand-off views and sign-off, with no ECO on an earlier database. The outline is the one
 frozen with the RTL. Figures are from run `release-1.3` (make's flow, views, `signoff run --record` and the
-project's checks in the working build folder, 8 threads, at commit @COMMIT@); runs/release-1.3.rst has
+project's checks in the working build folder, 8 threads, flow at c36c51c, views committed at d992a54); runs/release-1.3.rst has
 the record. Slow is 1.08 V and 125 C, typical 1.2 V and 25 C, fast 1.32 V and -40 C.
 
 | target | specification | measured | result |
@@ -39,10 +39,10 @@ the record. Slow is 1.08 V and 125 C, typical 1.2 V and 25 C, fast 1.32 V and -4
 | function | the interface specification, with `DAC_LANES` | bench 16 of 16; carrier search also at N = 14 | met |
 | throughput, latency | 1000 samples per 1000 cycles; at most 38 cycles | 1000; 29 (N = 10) | met |
 | calibration time | idle at most C + 34,000 cycles after `CAL_START` | C + 33,402 at most in the bench | met |
-| size | about 33,000 cells; bar 49,500 | @SIZE@ synthesized | met the bar |
+| size | about 33,000 cells; bar 49,500 | 46,556 cells, buffers and ties aside (49,129 with them) | met the bar |
 | outline | die 2,480.64 x 1,561.14 um | 3,872,630 um2 (core 2,460.48 x 1,538.46) | met |
 | mutants, all / control | 85% / 70% | 80% / 85% (24 of 30, 17 of 20) | all-module draw open |
-| coverage, lines / branches | 90% | @COVERAGE@ | met |
+| coverage, lines / branches | 90% | 100% (922 of 922) / 99.7% (329 of 330) | met |
 | setup, sign-off | no negative slack | +0.091 ns at slow (`dac_peak_q[4]`) | met |
 | port budgets | every input and output | met, `dac_valid` included | met |
 | hold, sign-off | no negative slack | +0.099 ns at fast in func, +0.032 ns at fast in shift (`dac_valid`) | met |
@@ -51,10 +51,15 @@ the record. Slow is 1.08 V and 125 C, typical 1.2 V and 25 C, fast 1.32 V and -4
 | skew across clk_smp / under each gate / clk_obs, over register clock pins | 0.7 / 0.5 / 0.5 ns | 0.558 / G_CAL 0.252, G_LOOKUP 0.248, G_MAIN 0.410, G_PEAK 0.433 / 0.013 at slow; 0.259 / at most 0.221 / 0.014 at fast | met |
 | gate arrivals, gated share | within 150 ps of the trunk plan; 85% | +0.025 to +0.090 ns slow, +0.003 to +0.046 ns fast; 93.7% (4,604 of 4,913) | met |
 | static IR drop, power | at most 3% per rail; reported | VDD 0.13% (1.55 mV), VSS 0.11% (1.38 mV); 108.7 mW at typical (bench `test=workload` activity; estimate, typical SRAM model) | met |
-| DRC, LVS, antenna, routing | clean | @DRC@ | @DRCRES@ |
+| DRC, LVS, antenna, routing | clean | clean | met |
 | test-mode reset pulse | a minimum length in the specification | at least 1 ns (0.88 ns needed at `rst_smp_n`, 0.54 ns at `rst_obs_n`, `make reset-pulse`) | stated |
 
-@VERDICT@
+The whole `signoff run` on the final database ends in **SIGNOFF OPEN**: 29 checks pass, and the one open
+item is the mutant draw, 24 of 30 against a bar of 26, under its row in `signoff/pending` with its
+figure, the reason for each survivor and its five attempts. The block is therefore not signed off.
+`make bench-n14`, `make fourstate`, `make gates`, `make scan` and `make clocks` pass on the same
+database and extraction. The flow needed a third ECO round and a shift-mode hold step at the DAC ports
+in its ECO rounds; the record gives the two sign-offs that found them.
 
 The testbench gained three tests, each seen to fail on the RTL before the fixes (commit 927635e) and to
 pass on release 1.3 (doc/verification.rst): a carrier search (`test=cal_lag15`, four calibrations on noise
@@ -138,6 +143,8 @@ layout picture also needs `xvfb-run` (Debian package xvfb).
 
 The test command is `make ci`: `signoff run --only lock,design,bench,coverage,mutants`, the bench at
 N = 14, the four-state and gate simulations, the flow through global placement with the placed-design
-check, the scan shift simulation, and `signoff run --early` on the placed database. It took @CI@ in
-a clean clone with an empty HOME. `make signoff` takes about @SIGNOFFTIME@ on 8 threads and is not part of
-CI.
+check, the scan shift simulation, and `signoff run --early` on the placed database. It took 13 min 32 s in
+a clean clone of c8b5dae with an empty HOME. `make signoff` was not timed from a clean checkout for this
+release; in run release-1.3 its parts took about 35 min to the routed database, 15 to 25 min for each
+of the three ECO rounds, 5 min for the views, 30 min for sign-off and 10 min for the checks, on 8
+threads. It is not part of CI.
