@@ -115,7 +115,7 @@ flow saw.
 Sign-off
 --------
 
-``signoff run signoff/pipit_dpd.toml -j 8 --record`` on ``eco3``, in 1,696 s with DRC: **SIGNOFF OPEN**, 29 checks
+``signoff run signoff/pipit_dpd.toml -j 8 --record`` on ``eco3``, about 34 minutes (DRC done at 1,696 s): **SIGNOFF OPEN**, 29 checks
 passed; open: the mutant draw (24 of 30, control 17 of 20), under its row in signoff/pending.
 
 .. code-block:: text
