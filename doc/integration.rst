@@ -223,8 +223,8 @@ Clocks
      - 0.051 pF
    * - functional period
      - 8.138 ns (122.88 MHz)
-     - 8.138 ns nominal, within 3% of 122.88 MHz, asynchronous to
-       ``clk_smp``
+     - 8.138 ns, the signed-off period, asynchronous to ``clk_smp``; the
+       interface specification's cycle bounds hold within 3% of it
    * - shift period
      - 20 ns
      - 20 ns

@@ -47,9 +47,10 @@ Ports
    * - ``clk_obs``
      - in
      -
-     - observation clock, 122.88 MHz nominal and within 3% of it,
-       asynchronous to ``clk_smp``; the cycle bounds of the calibration and
-       of the resets below hold over this range
+     - observation clock, 122.88 MHz nominal, asynchronous to ``clk_smp``.
+       Its paths are signed off at 8.138 ns, and the cycle bounds of the
+       calibration and of the resets below hold for ``clk_obs`` within 3% of
+       that rate
    * - ``rst_obs_n``
      - in
      - async
@@ -536,7 +537,8 @@ Calibration
 
 A calibration runs in the background while samples flow. It has three steps:
 capture, delay search and table update. A calibration that is not abandoned
-reads idle at most C + 34,000 cycles after its ``CAL_START``.
+reads idle at most 33,000 cycles after its acknowledge arrives, which is at
+most C + 34,000 cycles after its ``CAL_START`` while ``clk_obs`` runs.
 
 Start and capture
 ~~~~~~~~~~~~~~~~~
@@ -572,10 +574,11 @@ causes of later cycles set no flag. A cause on the ``clk_smp`` side up to 3
 which ``fb_valid`` was low may end the calibration first, and flag 6 is then
 not set. A ``clk_obs`` reset that is seen in the cycle in which the last
 update lands still abandons the calibration: the results are not updated and
-only flag 8 is set. A reset of the ``clk_obs`` domain during the search or
-the update also ends the calibration with flag 8. After any abandon the tables
-keep what they hold, ``CAL_RESULT`` keeps its last value and the block returns
-to idle, with its flag set, at most 40 cycles after the cause. When the
+only flag 8 is set. A reset of the ``clk_obs`` domain that the ``clk_smp``
+side sees during the search or the update also ends the calibration with
+flag 8. After any abandon the tables keep what they hold, ``CAL_RESULT`` keeps
+its last value and the block returns to idle, with its flag set, at most 40
+cycles after the cause. When the
 ``clk_obs`` side drops a capture because the request fell, it sets no flag of
 its own, since the ``clk_smp`` side has already reported the cause.
 
@@ -699,9 +702,10 @@ Resets
 
 Each reset is asserted and released synchronously to its own clock, through a
 synchronizer of two flops. The clock must run while its reset is low.
-``clk_obs`` may stop while ``rst_obs_n`` is high. A capture waiting for it ends
-with flag 7, and ``CAL_START`` may be refused with ``PEER_RESET`` until
-``clk_obs`` has run 3 cycles and 4 ``clk_smp`` cycles more have passed.
+``clk_obs`` may stop while ``rst_obs_n`` is high. A capture still waiting for
+it when the watchdog expires ends with flag 7, and ``CAL_START`` may be
+refused with ``PEER_RESET`` until ``clk_obs`` has run 3 cycles and 4
+``clk_smp`` cycles more have passed.
 
 .. list-table::
    :header-rows: 1
@@ -730,10 +734,11 @@ cleared by a reset, and a table write can never be cut in half: a
 reset that asserts in the cycle of a write either lets the whole write land in
 all three copies or stops all of it. A host table write whose packet the
 port takes at the first ``clk_smp`` edge after ``rst_smp_n`` falls, or
-earlier, lands in all three copies. Every flop that drives a table pin clears
-synchronously, at the first ``clk_smp`` edge after the synchronizer's output
-falls, so the clear is a timed path that reaches all pins at one edge. In test
-mode these flops clear at once with every other register.
+earlier, lands in all three copies. Every flop that drives a table's write
+pins clears synchronously, at the first ``clk_smp`` edge after the
+synchronizer's output falls, so the clear is a timed path that reaches all
+pins at one edge. In test mode these flops clear at once with every other
+register.
 
 Minimum length and the first access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

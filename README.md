@@ -38,7 +38,7 @@ the record. Slow is 1.08 V and 125 C, typical 1.2 V and 25 C, fast 1.32 V and -4
 |---|---|---|---|
 | function | the interface specification, with `DAC_LANES` | bench 16 of 16; carrier search also at N = 14 | met |
 | throughput, latency | 1000 samples per 1000 cycles; at most 38 cycles | 1000; 29 (N = 10) | met |
-| calibration time | idle at most C + 34,000 cycles after `CAL_START` | C + 33,402 at most in the bench | met |
+| calibration time | idle at most 33,000 cycles after the acknowledge arrives, at most C + 34,000 after `CAL_START` while `clk_obs` runs | C + 33,402 at most in the bench | met |
 | size | about 33,000 cells; bar 49,500 | 46,556 cells, buffers and ties aside (49,129 with them) | met the bar |
 | outline | die 2,480.64 x 1,561.14 um | 3,872,630 um2 (core 2,460.48 x 1,538.46) | met |
 | mutants, all / control | 85% / 70% | 80% / 85% (24 of 30, 17 of 20) | all-module draw open |
