@@ -634,7 +634,7 @@ The first pair sets the best; a later pair replaces it only with a strictly
 larger magnitude. No pass reads a feedback sample past 511 or a record past
 489. The magnitude must not depend on the angle of the correlation: for a
 signal whose spectrum is not symmetric about DC that angle turns from pair to
-pair, and a measure such as |re| + |im|, which varies by up to 1.41 with the
+pair, and a measure such as ``|re| + |im|``, which varies by up to 1.41 with the
 angle, ranks a neighbouring pair above the right one.
 
 The winning pair (*l*, *p*) means that feedback index *n* + *l* + 3 + *p*/4
