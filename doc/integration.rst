@@ -808,7 +808,7 @@ where it has one, its ``-reference_pin``. The first lines name each clock's
 reference pin and the mean register arrival at slow, typical and fast, which
 is the figure that the chip's tree balances against. Sign-off reads the
 constraints once for each corner, so its reference register can differ from
-the view's, and both lie near the mean. We read both modes in a plain
+the view's, and both lie near the mean. Both modes were read in a plain
 OpenSTA session with the netlist view and the kit's slow standard-cell and
 SRAM Liberty files, with no warning and a clean ``check_setup``.
 

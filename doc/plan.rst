@@ -4,7 +4,7 @@ Pipit-DPD plan
 Pipit-DPD splits one transmit sample stream into main and peaking drive for a
 Doherty amplifier, and keeps its two split tables calibrated from the
 observation receiver. It is one flat hard block, ``pipit_dpd``, in IHP SG13G2,
-placed twice on the SoC (once per transmit chain). We harden it as a single
+placed twice on the SoC (once per transmit chain). It is hardened as a single
 level: about 33,000 cells and nine macros do not need a partition, and one
 level keeps flat timing, the clock trunk and the IR budget in one database.
 
@@ -460,9 +460,9 @@ ECO on the routed database
   logic, are compared with release 1.1's synthesized netlist by equivalence:
   a register whose next state is not proved equal, with the registers equal,
   is changed. The rest of the changed modules only pass signals on and are
-  compared by structure. We expect 2 new flops, the 64 DAC data flops, two
-  bits of the first status word and its error flag, and review any other
-  difference before the ECO runs.
+  compared by structure. The expected differences are 2 new flops, the 64 DAC
+  data flops, two bits of the first status word and its error flag; any other
+  difference is to be explained before the ECO runs.
 * The fan-in cone of each changed or new register is copied from the new
   netlist into the database. The copy stops at every net that the database
   already holds (a register's output or input by the register's name, a port,

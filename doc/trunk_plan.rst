@@ -212,8 +212,8 @@ As built in release 1.1
 
 Run release-2 holds most macro clocks ahead of the registers, but port A of
 both LIVE macros and of M_NEXT arrives with them. These are the write ports
-of the LMS update under G_CAL. We measured every macro clock pin and the worst
-path into and out of each macro port on the final database of run release-2
+of the LMS update under G_CAL. Every macro clock pin and the worst path into
+and out of each macro port were measured on the final database of run release-2
 (release 1.1, ``eco2/6_final.odb``). The parasitics were those that the
 sign-off command extracted from that database when run function-2 signed it
 off again, and the constraints were ``constraints/func.sdc``. Each corner had

@@ -533,8 +533,8 @@ and replaced two control mutants that it proved equivalent. The bar for the
 first draw is 26 of 30, so that item stays open.
 
 The check's analysis does not settle the survivors. The exact proof of each
-runs under a limit of 20 CPU seconds and gives no answer. We found no input
-sequence that the specification allows in which any of them changes a port,
+runs under a limit of 20 CPU seconds and gives no answer. No input sequence
+that the specification allows was found in which any of them changes a port,
 and the wider checks of the bench (see Unchecked cycles) hold every cycle in
 which they act.
 

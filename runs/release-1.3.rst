@@ -2,8 +2,8 @@ release-1.3: calibration fixes, one layout from RTL
 ===================================================
 
 Release 1.2.1 put wrong values into the tables for legal inputs in two ways, and left one path
-untimed. We mended each cause in the RTL, the model and the interface specification, and built a new
-layout from the RTL, which now holds the lane exchange as well, rather than a third ECO on top of
+untimed. Each cause was mended in the RTL, the model and the interface specification, and a new
+layout was built from the RTL, which now holds the lane exchange as well, rather than a third ECO on top of
 release 1.1's database. The run is ``make flow-eco``, ``make views``, ``make views-commit``, ``signoff
 run --record`` and the project's checks in the working build folder, 8 threads, RTL at d1895e5 and the
 flow of commit c36c51c. It was not repeated from a clean checkout.

@@ -1,7 +1,7 @@
 synthesis-1: first synthesis and the choice of N
 ================================================
 
-We synthesized the full RTL with the flow's Yosys script (both corners, hierarchical, ABC area script, ABC
+The full RTL was synthesized with the flow's Yosys script (both corners, hierarchical, ABC area script, ABC
 buffers removed) at ``CORDIC_ITERATIONS`` = 10 and 12, and counted cells by unit with
 ``flow/synth_count.tcl`` (buffers left out).
 
@@ -49,8 +49,8 @@ buffers removed) at ``CORDIC_ITERATIONS`` = 10 and 12, and counted cells by unit
      - 48,304
      - 31,300
 
-Each step of N costs about 1,500 cells over the four CORDICs, so N = 10 comes nearest 33,000 cells. We set
-``CORDIC_ITERATIONS`` = 10, which gives a latency of 29 cycles.
+Each step of N costs about 1,500 cells over the four CORDICs, so N = 10 comes nearest 33,000 cells.
+``CORDIC_ITERATIONS`` is set to 10, which gives a latency of 29 cycles.
 
 The count stays 37% over the plan. The filter, correlator and LMS are each near twice their estimate; the
 filter's 36 carry chains of 20 to 25 bits and the correlator's three 12-bit products with their 33-bit
