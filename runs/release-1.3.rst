@@ -6,7 +6,8 @@ untimed. Each cause was mended in the RTL, the model and the interface specifica
 layout was built from the RTL, which now holds the lane exchange as well, rather than a third ECO on top of
 release 1.1's database. The run is ``make flow-eco``, ``make views``, ``make views-commit``, ``signoff
 run --record`` and the project's checks in the working build folder, 8 threads, RTL at d1895e5 and the
-flow of commit c36c51c. It was not repeated from a clean checkout.
+flow of commit c36c51c. Run release-1.3-clean repeated it by one ``make signoff`` from a clean
+checkout, with the same figures.
 
 Causes and fixes
 ----------------
@@ -202,4 +203,4 @@ Noticed and left alone
   their setup at slow pull the same delay in opposite directions.
 - The skew under G_MAIN and G_PEAK rose to 0.410 and 0.433 ns at slow (limit 0.5); without the DAC output
   flops they are 0.139 and 0.222 ns.
-- ``make signoff`` was not run from a clean checkout for this release.
+- ``make signoff`` was not run from a clean checkout in this run; run release-1.3-clean did so later.

@@ -160,3 +160,12 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 0
      - clean
      - 816,863
+   * - release-1.3-clean
+     - 54f9abc
+     - release 1.3 by one make signoff from a clean checkout; every sign-off figure as release-1.3, DEF the same
+     - +0.091
+     - 0.00
+     - +0.099 fast (func), +0.032 fast (shift)
+     - 0
+     - clean
+     - 816,863

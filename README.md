@@ -32,7 +32,8 @@ The RTL holds the lane exchange itself, and the layout is one place and route fr
 ECO rounds, the hand-off views and sign-off, with no ECO on an earlier database. The outline is the one
 frozen with the RTL. Figures are from run `release-1.3` (make's flow, views, `signoff run --record` and the
 project's checks in the working build folder, 8 threads, flow at c36c51c, views committed at d992a54); runs/release-1.3.rst has
-the record. Slow is 1.08 V and 125 C, typical 1.2 V and 25 C, fast 1.32 V and -40 C.
+the record. Run `release-1.3-clean` repeated it by one `make signoff` from a clean checkout of 54f9abc:
+every sign-off figure the same, and the same DEF (runs/release-1.3-clean.rst). Slow is 1.08 V and 125 C, typical 1.2 V and 25 C, fast 1.32 V and -40 C.
 
 | target | specification | measured | result |
 |---|---|---|---|
@@ -143,8 +144,8 @@ layout picture also needs `xvfb-run` (Debian package xvfb).
 
 The test command is `make ci`: `signoff run --only lock,design,bench,coverage,mutants`, the bench at
 N = 14, the four-state and gate simulations, the flow through global placement with the placed-design
-check, the scan shift simulation, and `signoff run --early` on the placed database. It took 13 min 32 s in
-a clean clone of c8b5dae with an empty HOME. `make signoff` was not timed from a clean checkout for this
-release; in run release-1.3 its parts took about 35 min to the routed database, 15 to 25 min for each
-of the three ECO rounds, 5 min for the views, 30 min for sign-off and 10 min for the checks, on 8
-threads. It is not part of CI.
+check, the scan shift simulation, and `signoff run --early` on the placed database. It took 12 min 35 s in
+a clean clone of 54f9abc with an empty HOME. `make signoff` took 2 h 06 min from a clean checkout of
+54f9abc on 8 threads (run release-1.3-clean): 36 min to the routed database, 22, 20 and 14 min for the
+three ECO rounds, 3 min for the views, 28 min for sign-off and 3 min for the checks. It is not part of
+CI.
