@@ -42,7 +42,7 @@ flow-final: flow-route
 # run release-1.3 the second round's route left one SRAM address pin 2% over its slew limit.
 VARIANTS = $(WORK_HOME)/results/ihp-sg13g2/pipit_dpd
 
-ECO_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,eco.tcl macro_hold.tcl fastroute.tcl global_route_pre.tcl spef_scale.awk) \
+ECO_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,eco.tcl macro_hold.tcl fastroute.tcl global_route_pre.tcl port_diodes.tcl spef_scale.awk) \
 	$(PROJECT_DIR)/constraints/func.sdc
 
 flow-eco: flow-final $(VARIANTS)/eco3/6_final.odb

@@ -37,3 +37,9 @@ foreach net [$block getNets] {
   }
 }
 puts "clock routes: $upper_nets upper tree nets at double width and spacing"
+
+# ANTENNA DIODES AT THE INPUT PORTS
+# One diode on each input port's net, at its pin, before the first global route (flow/port_diodes.tcl).
+# In the ECO rounds every port already has one, and nothing is added.
+source $::env(FLOW_SCRIPTS)/port_diodes.tcl
+port_diodes
