@@ -330,6 +330,15 @@ runs straight over the crowded channels rather than round them. Run final-2
 routed such nets up to 4.6 times their estimate. Leaf nets keep the signal
 layers.
 
+The same script then gives each input port's net one antenna diode
+(``sg13g2_antennanp``, ``flow/port_diodes.tcl``), placed at the pin's centre
+and legalized to the nearest free sites, followed by ``global_connect`` and
+``detailed_placement``. The abstract LEF carries no antenna values, so a chip's
+router and antenna check see no gate behind the block's input pins; the diode
+joins each input net on the block's own layers. A net that already has an
+antenna cell gets none, so the ECO rounds, which source the same script,
+add nothing. The step fails on an input port without a net.
+
 ``flow/global_route_post.tcl`` then works in this order:
 
 1. Part balance (``flow/clock_balance.tcl``), at most four passes with
