@@ -169,3 +169,12 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 0
      - clean
      - 816,863
+   * - release-1.3.1
+     - flow d369df6, views 90967c9
+     - an antenna diode at each input pin; one make signoff from a clean checkout, views committed, second whole sign-off
+     - +0.084
+     - 0.00
+     - +0.101 fast (func), +0.038 fast (shift)
+     - 0
+     - clean
+     - 817,730

@@ -1,19 +1,19 @@
 name,figure,value
 pipit_dpd,bench_latency_cycles,29
 pipit_dpd,bench_samples_per_kcycle,1000
-pipit_dpd,cell_area_um2,816863
+pipit_dpd,cell_area_um2,817730
 pipit_dpd,core_area_um2,3.78535e+06
 pipit_dpd,die_area_um2,3.87263e+06
-pipit_dpd,excepted_endpoints,10196
+pipit_dpd,excepted_endpoints,10200
 pipit_dpd,exceptions,12
-pipit_dpd,hold_slack_ns,0.031723
+pipit_dpd,hold_slack_ns,0.038163
 pipit_dpd,max_delays_ns,28.138
 pipit_dpd,period_ns,8.138
-pipit_dpd,power_mw,108.707
-pipit_dpd,setup_slack_ns,0.091134
+pipit_dpd,power_mw,108.761
+pipit_dpd,setup_slack_ns,0.084365
 pipit_dpd,synth_cells,49129
-pipit_dpd,timed_endpoints,30874
-pipit_dpd,wire_length_um,2.46988e+06
+pipit_dpd,timed_endpoints,30876
+pipit_dpd,wire_length_um,2.46982e+06
 pipit_dpd_lane_swap,bench_latency_cycles,29
 pipit_dpd_lane_swap,bench_samples_per_kcycle,1000
 pipit_dpd_lane_swap,cell_area_um2,797719
