@@ -8,7 +8,7 @@ straps, and TopMetal2 is left entirely to the chip.
 
 The block is not signed off yet. Each figure below names the run that gave
 it, and those that follow the layout (clock arrivals, IR drop, power) are
-those of release 1.3's final database (run release-1.3). The outline and the
+those of release 1.3.1's final database (run release-1.3.1). The outline and the
 supply straps are read from the floorplan database (``2_4_floorplan_pdn.odb``),
 the signal pins from the placed database (``3_place.odb``). The function at
 the ports is specified in the interface specification, and the port budgets
@@ -90,9 +90,26 @@ place.
        and 1,264.32
 
 There are 178 signal pins: 56 on the west edge, 69 on the east, 35 on the
-south and 18 on the north. The abstract LEF of release 1.3 (run release-1.3)
-holds them unchanged, with the same outline and every pin on the same edge and
+south and 18 on the north. The abstract LEF of release 1.3.1 (run
+release-1.3.1) holds them unchanged, with the same outline and every pin on the same edge and
 layer, with the same shape and at the same position as in the table.
+
+Antennas at the pins
+~~~~~~~~~~~~~~~~~~~~
+
+Each of the 86 input pins has one antenna diode (``sg13g2_antennanp``) on its
+net inside the block, placed by the flow at the pin before global routing
+(since release 1.3.1). The abstract LEF carries no antenna values (no
+``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA``), so the chip's router and antenna
+check see neither the gates behind an input pin nor its diode; the diode is
+what protects those gates against the chip's wire to the pin. In the final
+database of run release-1.3.1, 45 diodes lie within 20 um of their pin's
+centre and 35 more within 70 um, where the 32 feedback pins and the west
+edge's input pins stand 4.2 um apart. The six test inputs whose pins lie above
+the north-edge macros (``scan_in[2]`` to ``scan_in[5]``, ``scan_en``,
+``scan_mode``) have theirs at the nearest free rows, 74 to 244 um away. The
+block's outputs are driven by cell outputs, and the chip protects its own gates
+on those nets. The protection was not checked in a chip's GDS.
 
 Supply pins
 -----------
@@ -128,7 +145,8 @@ macros' Metal5 straps by via stacks. The nets are ``VDD`` and ``VSS``.
      - y = 11.12 to 1,550.43 um
 
 VDD and VSS straps alternate every 37.8 um. The abstract LEF of run
-release-1.3 holds the same straps as the table. In run final-2 the grid also held
+release-1.3.1 holds the same straps as the table (it is the same file as run
+release-1.3's, byte for byte). In run final-2 the grid also held
 one more VDD strap in the 60 um middle macro channel, at x = 1,470.06 to
 1,474.06 um, in four pieces between the macro rows. The floorplan with the
 100 um middle channel has no such strap, so the 32 ``VDD`` and 33 ``VSS``
@@ -218,9 +236,9 @@ Clocks
    * - pin
      - west edge, Metal3, y = 780.78 um
      - south edge, Metal2, x = 276.96 um
-   * - pin capacitance, slow Liberty view (run release-1.3)
-     - 0.032 pF
-     - 0.051 pF
+   * - pin capacitance, slow Liberty view (run release-1.3.1)
+     - 0.034 pF
+     - 0.053 pF
    * - functional period
      - 8.138 ns (122.88 MHz)
      - 8.138 ns, the signed-off period, asynchronous to ``clk_smp``; the
@@ -234,19 +252,19 @@ Clocks
    * - insertion delay limit, slow corner
      - 2.7 ns
      - 2.7 ns
-   * - insertion delay, routed, slow corner (run release-1.3)
-     - 2.360 ns
-     - 0.691 ns
-   * - insertion delay, routed, fast corner (run release-1.3)
-     - 1.066 ns
-     - 0.304 ns
-   * - mean register arrival, slow / typical / fast (run release-1.3)
-     - 2.05 / 1.33 / 0.91 ns
-     - 0.64 / 0.41 / 0.28 ns
+   * - insertion delay, routed, slow corner (run release-1.3.1)
+     - 2.359 ns
+     - 0.701 ns
+   * - insertion delay, routed, fast corner (run release-1.3.1)
+     - 1.060 ns
+     - 0.309 ns
+   * - mean register arrival, slow / typical / fast (run release-1.3.1)
+     - 2.07 / 1.34 / 0.92 ns
+     - 0.65 / 0.42 / 0.28 ns
    * - clock tree path of the Liberty views, slow / typical / fast
-       (run release-1.3)
-     - 1.22 to 2.13 / 0.79 to 1.39 / 0.55 to 0.96 ns
-     - 0.38 to 0.54 / 0.25 to 0.36 / 0.18 to 0.25 ns
+       (run release-1.3.1)
+     - 1.22 to 2.16 / 0.79 to 1.39 / 0.55 to 0.96 ns
+     - 0.38 to 0.55 / 0.25 to 0.36 / 0.18 to 0.25 ns
    * - gating
      - four regional gates and an ungated control branch
      - none
@@ -255,8 +273,8 @@ The insertion delays are those of the project's clock check (``make
 clocks``) on sign-off's extraction. The mean register arrival is the one that
 the port budgets count from, as sign-off measured it: the arrival of the
 register that sign-off takes as nearest the mean and names as its reference.
-In run release-1.3 sign-off names a different register at each corner, and
-each lies within 1 ps of the mean of the 4,913 ``clk_smp`` or 59 ``clk_obs``
+In run release-1.3 sign-off named a different register at each corner, and
+each lay within 1 ps of the mean of the 4,913 ``clk_smp`` or 59 ``clk_obs``
 registers. The clock tree path is the range that each Liberty view gives its
 clock pin (``min_clock_tree_path`` to ``max_clock_tree_path``).
 
@@ -286,7 +304,7 @@ block's registers see it at about the same time as the chip's. The budgets of
 the ``up_``, ``fb_`` and ``scan_`` ports count from that mean arrival, so they
 hold as written only with this balance. A tree that treats the pin as a
 register clock pin with no delay behind it leaves the block's registers late
-by the mean arrival (2.05 ns at slow and 0.91 ns at fast in run release-1.3). The
+by the mean arrival (2.07 ns at slow and 0.92 ns at fast in run release-1.3.1). The
 chip's side of every path out of those ports then loses that time. Every path
 into them gains it for setup and needs it as minimum delay for hold. The chip's
 timing with the Liberty views shows either case. The ``dac_``
@@ -640,9 +658,9 @@ ideal supply.
    * - feed points, floorplan with the 100 um middle channel (run release-1.3)
      - 672
      - 660
-   * - static IR drop, final layout (run release-1.3, 108.7 mW)
+   * - static IR drop, final layout (run release-1.3.1, 108.8 mW)
      - 0.13% (1.55 mV)
-     - 0.11% (1.38 mV)
+     - 0.12% (1.42 mV)
    * - static IR drop, layout of run final-2 (60 um middle channel, 684 ``VDD`` points)
      - 0.28% (3.41 mV)
      - 0.14% (1.67 mV)
@@ -655,7 +673,7 @@ database and writes ``signoff/pipit_dpd.power.toml``, which the sign-off IR
 check reads. The drop was measured by that check at the typical corner
 (1.20 V, 25 C), with the workload power given under Power. In run final-2
 the worst points lay among the clock buffers of the drive column and the
-lookup band. In run release-1.3 the worst ``VDD`` point lies in the peaking
+lookup band. In run release-1.3.1 the worst ``VDD`` point lies in the peaking
 drive column at the east edge (about 2,435 x 469 um, beside the leaf buffer
 ``clock_peak_tree_2_level_0_8`` and the peaking rotator's cells), and the worst
 ``VSS`` point in the middle channel (1,526.1 x 608.9 um, at a buffer of the
@@ -672,14 +690,14 @@ The drops of the two levels add. The chip's share runs from its pads through
 its grid and TopVia2 to the feed points, and includes the spread between the
 feed points of one instance, which the block's analysis takes as zero. The
 chip's share and the block's 3% together must fit the SoC's supply budget on
-each rail. Each instance draws about 91 mA at the workload (108.7 mW at
-1.20 V in run release-1.3, an estimate, see Power), spread over its feed
+each rail. Each instance draws about 91 mA at the workload (108.8 mW at
+1.20 V in run release-1.3.1, an estimate, see Power), spread over its feed
 points, so the two instances draw about 181 mA.
 
 Power
 -----
 
-The figures are those of the sign-off power check in run release-1.3, and all
+The figures are those of the sign-off power check in run release-1.3.1, and all
 of them are estimates. They rest on the typical corner alone (1.20 V, 25 C), with
 the typical extraction of the routed block, and the SRAMs' share comes from
 the kit's typical Liberty model of the macro. The activity is that of the
@@ -705,29 +723,40 @@ is left out. Nothing was computed at the slow or fast corner.
    * - leakage (part of each line above)
      - 0.014 mW
    * - total
-     - 108.7 mW (about 91 mA at 1.20 V)
+     - 108.8 mW (about 91 mA at 1.20 V)
 
 The parts are summed from sign-off's power of each instance: the clock
 network is every cell of the trunk, hubs, part trees and macro spurs, the
-tree builder's ``clk_obs`` cells and the four gates, 1,101 cells in all. Two
-instances at the same workload draw about 217 mW. No figure was taken for an
+tree builder's ``clk_obs`` cells and the four gates (1,101 cells in all in
+run release-1.3). Two instances at the same workload draw about 218 mW. No figure was taken for an
 idle block or a long receive slot, in which the regional gates stop.
 
 Hand-off views
 --------------
 
-The hand-off views are those of release 1.3, written from the final database
-of the third ECO round (``results/.../eco3/6_final.odb``, run release-1.3).
+The hand-off views are those of release 1.3.1, written from the final database
+of the third ECO round (``results/.../eco3/6_final.odb``, run release-1.3.1).
 ``make views`` writes them into ``build/views``, one target for each view
 (``view-gds``, ``view-lef``, ``view-lib``, ``view-netlist``, ``view-spef``,
 ``view-sdc``), and ``VIEWS_DIR`` moves the output folder. The Liberty views are
 committed in ``views/`` by ``make views-commit``, and sign-off compares them
-with a fresh build. The views of earlier releases stay in the history at
-commit 324cb11, release 1.2.1's in ``views/`` and release 1.1's in
-``views/release-1.1``.
+with a fresh build. The views of earlier releases stay in the history:
+release 1.3's at commit d87ba1a, and at commit 324cb11 release 1.2.1's in
+``views/`` and release 1.1's in ``views/release-1.1``.
 
-For the integrator, release 1.3 changes the calibration function and every
-view:
+For the integrator, release 1.3.1 changes the layout alone. Each input port's
+net has an antenna diode at its pin (Antennas at the pins), and the layout was
+placed and routed again from the same RTL, outline and pins. In the slow
+Liberty view the functional input pins' capacitance changes by -2 to +9 fF
+(``up_i[0]`` 0.0196 pF in place of 0.0167 pF), and that of ``scan_en``,
+``scan_mode`` and ``scan_in[2]`` by +44, +36 and -47 fF. Every view is new,
+so the chip must time with release 1.3.1's views. Function, registers, port budgets and scan chains are
+those of release 1.3. The SDC views name new reference registers
+(``u_main_interp/i2_gain[2]`` for ``clk_smp`` and
+``u_control/u_capture/cap_address[6]`` for ``clk_obs``), with a mean register
+arrival of 2.067 ns at slow in place of 2.053 ns.
+
+Release 1.3 changed the calibration function and every view:
 
 * The delay search ranks each lag and phase by re^2 + im^2, and ``CAL_PEAK``
   reads min(magnitude >> 48, 0xFFFF) (interface specification, Delay search).
@@ -738,14 +767,14 @@ view:
   Resets).
 * The layout is new, placed and routed again from the RTL with the same
   outline. The pins are those of release 1.2.1 (Signal pins and Supply pins
-  above), and the GDS, LEF, Liberty, netlist, SPEF and SDC views are all new.
-  The chip must time with release 1.3's views.
+  above), and the GDS, LEF, Liberty, netlist, SPEF and SDC views were all
+  new.
 
-The port budgets and their constraints are those of release 1.2.1. The SDC
-views name new reference registers (``u_control/u_lms/peak_landed_word[24]``
+The port budgets and their constraints were those of release 1.2.1. Its SDC
+views named new reference registers (``u_control/u_lms/peak_landed_word[24]``
 for ``clk_smp`` and ``u_control/u_capture/cap_data[27]`` for ``clk_obs``),
-with a mean register arrival of 2.053 ns at slow in place of 2.021 ns. The
-scan chains are stitched again and are longer (Scan).
+with a mean register arrival of 2.053 ns at slow in place of 2.021 ns, and
+its scan chains were stitched again and longer (Scan).
 
 .. list-table::
    :header-rows: 1

@@ -762,8 +762,8 @@ every ``clk_smp`` register at once, without a clock edge, and ``rst_obs_n``
 does the same for ``clk_obs``. Each port must then stay low for at least 1 ns.
 That covers the kit's minimum low pulse width of the flops' reset pin at the
 slow corner at the reset tree's slowest edge, and the tree's shortening of
-the pulse: 0.88 ns at ``rst_smp_n`` and 0.54 ns at ``rst_obs_n`` in run
-release-1.3 (``make reset-pulse``). The synchronizers
+the pulse: 0.82 ns at ``rst_smp_n`` and 0.55 ns at ``rst_obs_n`` in run
+release-1.3.1 (``make reset-pulse``). The synchronizers
 keep their state. The rules above on the minimum length and on the clock
 running in reset are those of functional mode. The block's views do not
 time the reset ports in this mode, so the chip moves them there only with

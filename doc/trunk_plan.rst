@@ -641,3 +641,17 @@ M_NEXT, 0.020 ns earlier at slow (1.508 and 1.503 ns), and at fast it is
 port A and B of M_UPD, 0.012 ns later (0.782 ns). Port A of both LIVE macros
 and of M_NEXT still arrives with the registers (2.057, 2.144 and 2.052 ns at
 slow). The macro path slacks of that table were not measured again.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 adds an antenna diode at each input pin before global routing
+and routes the block again with the same flow. ``make clocks`` on its final
+database (``eco3/6_final.odb``, run release-1.3.1), with the sign-off run's
+extraction, passes every limit: insertion delay 2.359 ns slow and 1.060 ns
+fast for ``clk_smp``, 0.701 and 0.309 ns for ``clk_obs``; skew across
+``clk_smp`` 0.548 ns slow and 0.249 ns fast; under G_CAL, G_LOOKUP, G_MAIN and
+G_PEAK 0.226, 0.248, 0.410 and 0.439 ns at slow (0.108, 0.125, 0.211 and 0.228
+at fast); ``clk_obs`` 0.014 ns. The gates' clock pins lie +0.030 to +0.100 ns
+from the plan at slow and +0.005 to +0.052 ns at fast, and the gated share is
+93.7%. The macro clock pins were not measured again.

@@ -11,8 +11,50 @@ of its DACs.
 
 ![routed block](runs/routed.png)
 
-The picture is the final database of release 1.3 (run `release-1.3`): macros, standard cells and the
+The picture is the final database of release 1.3.1 (run `release-1.3.1`): macros, standard cells and the
 routed clock nets.
+
+## Release 1.3.1
+
+Release 1.3.1 changes the layout alone. The abstract LEF carries no antenna values, so a chip's router and
+antenna check see no gate behind the block's input pins, and the chip's wires to them would charge those
+gates unseen. The flow now puts an antenna diode (`sg13g2_antennanp`) on each of the 86 input ports' nets
+at its pin before global routing (`flow/port_diodes.tcl`; integration notes, Antennas at the pins). The
+RTL, function, pins, outline, port budgets and scan chains are release 1.3's; the layout is placed and
+routed again and every view is new: in the slow Liberty view the functional input pins' capacitance
+changes by -2 to +9 fF, and `scan_en`, `scan_mode` and `scan_in[2]` by +44, +36 and -47 fF.
+
+Figures are from run `release-1.3.1`: one `make signoff` from a clean checkout of d369df6 (8 threads,
+2 h 12 min), whose sign-off failed only `rebuilt` against release 1.3's committed Liberty views, then
+`make views-commit` (90967c9) and a second whole `signoff run --record` on the same database;
+runs/release-1.3.1.rst has the record. Slow is 1.08 V and 125 C, typical 1.2 V and 25 C, fast 1.32 V and
+-40 C.
+
+| target | specification | measured | result |
+|---|---|---|---|
+| function | the interface specification, with `DAC_LANES` | bench 16 of 16; carrier search also at N = 14 | met |
+| throughput, latency | 1000 samples per 1000 cycles; at most 38 cycles | 1000; 29 (N = 10) | met |
+| calibration time | idle at most 33,000 cycles after the acknowledge arrives, at most C + 34,000 after `CAL_START` while `clk_obs` runs | C + 33,402 at most in the bench | met |
+| size | about 33,000 cells; bar 49,500 | 46,556 cells, buffers and ties aside (49,129 with them) | met the bar |
+| outline | die 2,480.64 x 1,561.14 um | 3,872,630 um2 (core 2,460.48 x 1,538.46) | met |
+| mutants, all / control | 85% / 70% | 80% / 85% (24 of 30, 17 of 20) | all-module draw open |
+| coverage, lines / branches | 90% | 100% (922 of 922) / 99.7% (329 of 330) | met |
+| setup, sign-off | no negative slack | +0.084 ns at slow (`dac_peak_q[4]`) | met |
+| port budgets | every input and output | met, `dac_valid` included | met |
+| hold, sign-off | no negative slack | +0.101 ns at fast in func, +0.038 ns at fast in shift (`dac_main_i[14]`) | met |
+| slew, capacitance, fanout; clock slew | kit limits; 150 ps at typical | no pin over at any corner; no clock pin over | met |
+| insertion delay | at most 2.7 ns each clock | clk_smp 2.359 slow, 1.060 fast; clk_obs 0.701, 0.309 | met |
+| skew across clk_smp / under each gate / clk_obs, over register clock pins | 0.7 / 0.5 / 0.5 ns | 0.548 / G_CAL 0.226, G_LOOKUP 0.248, G_MAIN 0.410, G_PEAK 0.439 / 0.014 at slow; 0.249 / at most 0.228 / 0.014 at fast | met |
+| gate arrivals, gated share | within 150 ps of the trunk plan; 85% | +0.030 to +0.100 ns slow, +0.005 to +0.052 ns fast; 93.7% (4,604 of 4,913) | met |
+| static IR drop, power | at most 3% per rail; reported | VDD 0.13% (1.55 mV), VSS 0.12% (1.42 mV); 108.8 mW at typical (bench `test=workload` activity; estimate, typical SRAM model) | met |
+| DRC, LVS, antenna, routing | clean | clean; an antenna diode at each of the 86 input pins | met |
+| test-mode reset pulse | a minimum length in the specification | at least 1 ns (0.82 ns needed at `rst_smp_n`, 0.55 ns at `rst_obs_n`, `make reset-pulse`) | stated |
+
+The second whole `signoff run` on the final database ends in **SIGNOFF OPEN**: 29 checks pass, and the
+one open item is the mutant draw, 24 of 30 against a bar of 26, under its row in `signoff/pending` with
+its figure, the reason for each survivor and its five attempts. The block is therefore not signed off.
+`make bench-n14`, `make fourstate`, `make gates`, `make scan` and `make clocks` pass on the same
+database and extraction.
 
 ## Release 1.3
 
@@ -30,37 +72,13 @@ times the reset's clear at the table macros' pins, which nothing timed before:
 
 The RTL holds the lane exchange itself, and the layout is one place and route from it: the flow, its three
 ECO rounds, the hand-off views and sign-off, with no ECO on an earlier database. The outline is the one
-frozen with the RTL. Figures are from run `release-1.3` (make's flow, views, `signoff run --record` and the
-project's checks in the working build folder, 8 threads, flow at c36c51c, views committed at d992a54); runs/release-1.3.rst has
-the record. Run `release-1.3-clean` repeated it by one `make signoff` from a clean checkout of 54f9abc:
-every sign-off figure the same, and the same DEF (runs/release-1.3-clean.rst). Slow is 1.08 V and 125 C, typical 1.2 V and 25 C, fast 1.32 V and -40 C.
-
-| target | specification | measured | result |
-|---|---|---|---|
-| function | the interface specification, with `DAC_LANES` | bench 16 of 16; carrier search also at N = 14 | met |
-| throughput, latency | 1000 samples per 1000 cycles; at most 38 cycles | 1000; 29 (N = 10) | met |
-| calibration time | idle at most 33,000 cycles after the acknowledge arrives, at most C + 34,000 after `CAL_START` while `clk_obs` runs | C + 33,402 at most in the bench | met |
-| size | about 33,000 cells; bar 49,500 | 46,556 cells, buffers and ties aside (49,129 with them) | met the bar |
-| outline | die 2,480.64 x 1,561.14 um | 3,872,630 um2 (core 2,460.48 x 1,538.46) | met |
-| mutants, all / control | 85% / 70% | 80% / 85% (24 of 30, 17 of 20) | all-module draw open |
-| coverage, lines / branches | 90% | 100% (922 of 922) / 99.7% (329 of 330) | met |
-| setup, sign-off | no negative slack | +0.091 ns at slow (`dac_peak_q[4]`) | met |
-| port budgets | every input and output | met, `dac_valid` included | met |
-| hold, sign-off | no negative slack | +0.099 ns at fast in func, +0.032 ns at fast in shift (`dac_valid`) | met |
-| slew, capacitance, fanout; clock slew | kit limits; 150 ps at typical | no pin over at any corner; no clock pin over | met |
-| insertion delay | at most 2.7 ns each clock | clk_smp 2.360 slow, 1.066 fast; clk_obs 0.691, 0.304 | met |
-| skew across clk_smp / under each gate / clk_obs, over register clock pins | 0.7 / 0.5 / 0.5 ns | 0.558 / G_CAL 0.252, G_LOOKUP 0.248, G_MAIN 0.410, G_PEAK 0.433 / 0.013 at slow; 0.259 / at most 0.221 / 0.014 at fast | met |
-| gate arrivals, gated share | within 150 ps of the trunk plan; 85% | +0.025 to +0.090 ns slow, +0.003 to +0.046 ns fast; 93.7% (4,604 of 4,913) | met |
-| static IR drop, power | at most 3% per rail; reported | VDD 0.13% (1.55 mV), VSS 0.11% (1.38 mV); 108.7 mW at typical (bench `test=workload` activity; estimate, typical SRAM model) | met |
-| DRC, LVS, antenna, routing | clean | clean | met |
-| test-mode reset pulse | a minimum length in the specification | at least 1 ns (0.88 ns needed at `rst_smp_n`, 0.54 ns at `rst_obs_n`, `make reset-pulse`) | stated |
-
-The whole `signoff run` on the final database ends in **SIGNOFF OPEN**: 29 checks pass, and the one open
-item is the mutant draw, 24 of 30 against a bar of 26, under its row in `signoff/pending` with its
-figure, the reason for each survivor and its five attempts. The block is therefore not signed off.
-`make bench-n14`, `make fourstate`, `make gates`, `make scan` and `make clocks` pass on the same
-database and extraction. The flow needed a third ECO round and a shift-mode hold step at the DAC ports
-in its ECO rounds; the record gives the two sign-offs that found them.
+frozen with the RTL. Its run `release-1.3` (make's flow, views, `signoff run --record` and the project's
+checks in the working build folder, 8 threads, flow at c36c51c, views committed at d992a54; runs/release-1.3.rst)
+ended in SIGNOFF OPEN with 29 passed and the mutant draw open, setup +0.091 ns at slow and hold +0.099 /
++0.032 ns at fast in func / shift. Run `release-1.3-clean` repeated it by one `make signoff` from a clean
+checkout of 54f9abc: every sign-off figure the same, and the same DEF (runs/release-1.3-clean.rst). The
+flow needed a third ECO round and a shift-mode hold step at the DAC ports in its ECO rounds; the record
+gives the two sign-offs that found them.
 
 The testbench gained three tests, each seen to fail on the RTL before the fixes (commit 927635e) and to
 pass on release 1.3 (doc/verification.rst): a carrier search (`test=cal_lag15`, four calibrations on noise
@@ -72,6 +90,7 @@ a perfect loop with inputs up to magnitude 36,000) and a host write at the reset
 
 | release | commit | what it is | sign-off |
 |---|---|---|---|
+| 1.3 | d87ba1a | calibration fixes, one layout from the RTL with three ECO rounds | SIGNOFF OPEN, 29 passed; open: mutants (24 of 30), run release-1.3 |
 | 1.2.1 | 324cb11 | release 1.2's lane-exchange ECO on release 1.1's database, routing only the nets that it changes | SIGNOFF OPEN, 29 passed; open: mutants and the ECO's goal nets_rerouted (638 against 600), run release-1.2.1 |
 | 1.2 | c1eb341 | the same ECO, routing every net again | SIGNOFF OPEN, 29 passed; open: mutants and nets_rerouted (11,003), run lane-swap-2 |
 | 1.1 | 4cfc70b | clock tree cut by placement band, ECO rounds that keep the clock nets | SIGNOFF OPEN, 29 passed; open: mutants (24 of 30), run release-2 |
@@ -107,7 +126,7 @@ exchange and release 1.3 the calibration fixes above, each changing the RTL afte
 | scripts/ | the project's own checks: placed design, four-state reset, gates, scan shift, clock tree, LEF outline, the bench at N = 14; IR feed points |
 | signoff/ | sign-off configuration, the locked limits, the feed points and the pending list |
 | eco/lane_swap/ | release 1.2's patches to release 1.1's RTL, model and bench, and broken copies that its checks fail on (run at 324cb11) |
-| views/ | the committed Liberty views of release 1.3 |
+| views/ | the committed Liberty views of release 1.3.1 |
 | doc/ | interface specification, plan, design review, verification, flow, trunk plan, integration notes |
 | runs/ | the run table, a record of each run that decided something, and the sign-off figures |
 
